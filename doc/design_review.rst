@@ -1,0 +1,170 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began,
+by reading and by working concrete cases through it by hand. No flow was
+run for the review. Each row below is a case that breaks the first plan,
+the fix that the specification now carries, and the test or run that must
+show that the fix holds. A second reading of the plan gave rows 12 to 16.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - START is held for one AXI cycle, so the core sees it on two edges and
+       counts a refused second start. A done pulse of one core cycle on an
+       edge between AXI edges is never sampled, so ``irq`` stays low.
+     - high
+     - The core takes each strobe on its rising edge as one pulse, with an
+       edge register that follows the strobe during core reset. Core events
+       are held for two core cycles.
+     - Top bench: strobes in each core-cycle phase give exactly one action;
+       a done in each phase raises ``irq`` once.
+   * - 2
+     - A core reset after 100 beats of a packet: the next beat is stored as
+       chip 0, and every later search correlates against the wrong chips
+       with no flag.
+     - high
+     - Packets are framed, and after a core reset the feeder drops beats up
+       to the next packet start (see row 13). Wrong lengths are flagged.
+     - Top bench: core reset mid-packet, then a search that matches the
+       model; short and long packets raise ``KS_ERR``.
+   * - 3
+     - Powers 40, 30, 60, 50, 90 at phases 100 to 104 and 10 at phase 20: a
+       rule that keeps the old b1 as b2 reports 10 at 20, although 40 at 100
+       lies 4 half-chips from p1 = 104.
+     - medium
+     - b2 is the largest power at least 3 half-chips from p1, kept in one
+       pass with a copy of b1 delayed by two phases.
+     - Model unit tests with this case and a creeping maximum; top bench
+       search with a second path 3 and 4 half-chips from the main peak.
+   * - 4
+     - With four slots of 8,192 chips, the running search holds one slot to
+       its last window, so only three later searches are buffered.
+     - medium
+     - Five slots of 102 words in one 512-word space.
+     - Top bench: four complete packets are accepted while a search runs.
+   * - 5
+     - An armed search that begins whenever its slot completes would run on
+       reset settings after an AXI reset, could not be aborted, and an
+       accumulator read would return the next search's first window.
+     - medium
+     - Settings are copied at START. ABORT cancels armed and running
+       searches. The read window answers only when idle and holds off a
+       search start.
+     - Top bench: AXI reset while armed, ABORT while armed, accumulator read
+       while armed.
+   * - 6
+     - Ready registers fed from the live state are 1 at the first edge of a
+       core reset, so a beat is taken and lost.
+     - medium
+     - Every ready output is cleared from its port reset directly.
+     - Top bench: valid held high through each reset with no handshake, and
+       a beat in the first cycle after reset is stored.
+   * - 7
+     - ABORT or a core reset at beat 5 of 16 of a held result packet drops
+       ``res_tvalid`` without a handshake. An AXI reset with a read
+       outstanding leaves the master waiting.
+     - medium
+     - A started packet always runs to ``res_tlast``. The sink shares
+       ``core_rst_n`` and the AXI master ``axi_rst_n``, as the integration
+       notes state.
+     - Top bench: ABORT with ``res_tready`` low mid-packet; each reset alone
+       mid-packet and mid-transaction.
+   * - 8
+     - The core tree reaches about 550 ps at SS against about 150 ps for
+       the AXI tree. Core-to-AXI setup fails by about 10 ps, and AXI-to-core
+       hold at FF needs about 17 buffers on each of 540 bits.
+     - high
+     - The two trees form one latency group, matched within 30 ps at the
+       crossing registers at SS and FF. The crossing registers and the read
+       word sit beside the slave.
+     - Project script on the routed top that reports the latency difference
+       at SS and FF and fails above 30 ps; flat timing of the crossings.
+   * - 9
+     - Hold repair at the SRAMs' ``wd_in`` (about 15 ps short at FF) puts
+       buffers of 35 ps each into the read-add-write loop, which has about
+       137 ps of slack.
+     - medium
+     - Hold is fixed on the operand side, never on the adder-to-``wd_in``
+       nets. The loop's SS slack after hold repair is reported.
+     - Top run record with the loop's SS slack after hold repair and its FF
+       hold.
+   * - 10
+     - Above 64 taps a 4-bit ``ld_col`` cannot address the columns, and four
+       chains of 1,024 flip-flops overflow near 76 taps. Below 60 taps the
+       search takes 96,784 cycles at 56.
+     - low
+     - Widths and chain counts follow ``TAPS`` in the RTL package. Only 60
+       to 80 taps are used.
+     - First synthesis record with flip-flop count, chain count and
+       ``TAPS``; search time from the workload run.
+   * - 11
+     - ``SNAP_BASE`` beyond 512 - N / 32 words wraps a linear fill and joins
+       the newest samples to the oldest.
+     - low
+     - Such a START is refused and flagged.
+     - Top bench: START with an out-of-range ``SNAP_BASE``.
+   * - 12
+     - ``SNAP_CTRL.ARM`` then ``CTRL.START`` before the snapshot is full: if
+       the capture port is ready only when no search is armed, the fill
+       stops and the armed search waits forever.
+     - high
+     - The capture port is ready whenever no search is running and the
+       buffer is not full, armed or not. ARM during an armed search makes
+       it wait for the new fill.
+     - Top bench: START before the snapshot is full, then the fill and the
+       search complete.
+   * - 13
+     - A core reset between two packets: a feeder that drops beats up to
+       the next ``ks_last`` throws away a whole valid packet, and the next
+       search takes the wrong chips. After power-up the first packet is
+       lost the same way.
+     - high
+     - The keystream port carries ``ks_first``. After any core reset the
+       feeder drops beats until one carries ``ks_first`` and accepts that
+       packet in full.
+     - Top bench: core reset between packets, then a search that matches
+       the model; core reset mid-packet.
+   * - 14
+     - After an abort, or on a packet of the wrong length, the slot that
+       the next search uses is undefined, so host, feeder and model can
+       disagree by one packet.
+     - medium
+     - A search consumes its slot when it begins, even if aborted. Aborting
+       an armed search consumes none. A bad packet keeps its slot, and its
+       search ends with ``SEARCH_ERR`` and no results.
+     - Top bench: abort while armed and while running, then searches that
+       match the model; a bad packet followed by a good one.
+   * - 15
+     - The top's IR analysis lists only the SRAMs' 42 mW. If the eight tiles
+       counted as 0 mW, the top could pass 2% with straps several times too
+       weak.
+     - medium
+     - Each tile draws its own sign-off run's power at its M6 supply pins in
+       the top's analysis, which is the default for a hardened block. The
+       top run fails if a tile's figure is missing or zero.
+     - Top sign-off run (power and IR) and the project's check of the
+       tile's power figure.
+   * - 16
+     - A core reset alone during an accumulator read clears the core's half
+       of the read, and the slave waits for RVALID forever. An AXI reset
+       alone can leave the core's in-flight state set, so no later search
+       begins.
+     - medium
+     - A core reset ends any pending or new window read with SLVERR. The
+       core's in-flight state follows the slave's request, so an AXI reset
+       clears it. Both minimum reset lengths cover this.
+     - Top bench: each reset alone during a window read, then a search.
+
+The review also found sound the counterflow replica across skewed tiles, the
+two-cycle accumulator slot, the chain, accumulator and power widths, the
+chips per search, the floorplan's fit and pin counts, the search time at 64
+taps, the register-file read and chain-hop timing estimates, and the IR
+split between the levels.
