@@ -315,6 +315,12 @@ half-chip that tile t takes from ``rep_out`` of tile t + 1 is still the old
 one, and the replica moves one tap a step across tile boundaries with no
 extra register. The tree stage count is the same in every tile.
 
+``sum_out`` changes only at the edge that completes a valid slot. It holds
+its value after a word captured without valid and through a reset. A reset
+clears the valid bits of the control word and of the tree pipeline. It does
+not clear the register file or the replica, whose contents are undefined
+until they are loaded again.
+
 The load port and the reload port are registered at the tile's edge. A load
 beat (``ld_en``, ``ld_col``, ``ld_data``) driven into the tile before edge F
 is captured at F and written into the register file at F + 1. A reload
@@ -412,7 +418,9 @@ Capture port
 
 The capture port is ready while no search is running and the buffer is not
 full, including while a search is armed. ``SNAP_CTRL.ARM`` empties the buffer
-and restarts the fill at word 0. While a search is running the port stays
+and restarts the fill at word 0. Beats accepted before the ARM strobe
+reaches the core are dropped, and the first beat accepted after it is
+sample 0 of word 0. While a search is running the port stays
 not ready and the running search reads the old contents. A search that is
 armed when ARM is written waits for the new fill.
 
@@ -432,7 +440,8 @@ when its search ends or is aborted.
 - A packet of more or fewer than C / 32 beats is marked bad. Beats beyond
   C / 32 are dropped. A bad packet keeps its slot and sets ``STATUS.KS_ERR``.
 - After a core reset and after ``CTRL.KS_CLEAR``, the feeder drops beats until
-  one carries ``ks_first``, and accepts that packet in full. KS_CLEAR also
+  one carries ``ks_first``, and accepts that packet in full. Beats dropped
+  while it waits do not set ``KS_ERR``. KS_CLEAR also
   empties every slot that waits for a search. It does not touch the slot of
   a running search.
 
