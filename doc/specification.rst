@@ -35,28 +35,30 @@ the load bus and in the tile register file.
 Sizing
 ~~~~~~
 
-The sizing parameter is ``TAPS``, the number of taps in one tile. It is 64.
+The sizing parameter is ``TAPS``, the number of taps in one tile. The plan
+started from 64. The first synthesis gave 24,071 cells for a tile of 64
+taps, and 68 taps come nearest the planned 26,000 cells, so ``TAPS`` is 68.
 The usable range is 60 to 80 in steps of 4, because below 60 a search no
 longer fits in 95,000 cycles (see `Search time`_). The following follow from
 it and are derived in the RTL package ``acq_pkg``:
 
 ========================  ==============================  ==============
-Quantity                  Formula                         TAPS = 64
+Quantity                  Formula                         TAPS = 68
 ========================  ==============================  ==============
-Window length             8 x TAPS samples                512
-Windows per search W      ceil(10,240 / (8 x TAPS))       20
-Samples per search N      8 x TAPS x W                    10,240
-Chips per search C        ceil((N + 2,047) / 2), rounded  6,144
-                          up to a multiple of 32
-Keystream beats per       C / 32                          192
+Window length             8 x TAPS samples                544
+Windows per search W      ceil(10,240 / (8 x TAPS))       19
+Samples per search N      8 x TAPS x W                    10,336
+Chips per search C        ceil((N + 2,047) / 2), rounded  6,208
+                          up to a multiple of 64
+Keystream beats per       C / 32                          194
 search
-Keystream words per       C / 64                          96
+Keystream words per       C / 64                          97
 search
-Load columns per tile     TAPS / 4                        16
-``ld_col`` width          clog2(TAPS / 4)                 4
-``rl_data`` width         TAPS / 2                        32
-Tile scan chains          ceil(tile flip-flops / 1,024)   set from the
-                                                          first synthesis
+Largest ``SNAP_BASE``     512 - N / 32                    189
+Load columns per tile     TAPS / 4                        17
+``ld_col`` width          clog2(TAPS / 4)                 5
+``rl_data`` width         TAPS / 2                        34
+Tile scan chains          ceil(tile flip-flops / 1,024)   4
 ========================  ==============================  ==============
 
 Carrier wipe-off
@@ -116,7 +118,9 @@ w at code phase p meets half-chip
     h = 8 x TAPS x w + p + k
 
 The largest half-chip used is 8 x TAPS x (W - 1) + 2,047 + 8 x TAPS - 1 =
-12,286 at TAPS = 64, so C = 6,144 chips.
+12,382 at TAPS = 68, so 6,192 chips are used, and C rounds this up to whole
+64-bit words. The chips beyond the used ones are carried but never meet a
+tap.
 
 Correlation, accumulation and power
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -214,7 +218,7 @@ when word 511 is written, and the buffer is then full.
 
 Sample n of a search is sample 32 x ``SNAP_BASE`` + n of the buffer, so a
 search reads words ``SNAP_BASE`` to ``SNAP_BASE`` + N / 32 - 1.
-``SNAP_BASE`` may be at most 512 - N / 32 (192 at TAPS = 64).
+``SNAP_BASE`` may be at most 512 - N / 32 (189 at TAPS = 68).
 
 Wipe-off loader
 ~~~~~~~~~~~~~~~
@@ -238,21 +242,24 @@ Keystream feeder
 
 The two 256x64 SRAMs form one space of 512 words, word a in SRAM a[8] at
 address a[7:0]. It holds five slots of 102 words, slot s at words 102 s to
-102 s + 101. A search uses 96 words (C / 64) of its slot, and the rest of the
+102 s + 101. A search uses 97 words (C / 64) of its slot, and the rest of the
 slot is unused.
 
-Beat b of a packet (b = 0 to 191) carries chips 32b to 32b + 31, chip 32b + i
+Beat b of a packet (b = 0 to C / 32 - 1) carries chips 32b to 32b + 31, chip 32b + i
 in bit i of ``ks_data``. Beats 2m and 2m + 1 form word m of the slot, the even
 beat in bits 31:0. A word is written to its SRAM when its odd beat arrives.
 
 Slots are filled in ring order 0, 1, 2, 3, 4, 0, and so on, and used by
-searches in the same order. The feeder reads words for two purposes. In the
-load phase of window w it reads words 4w to 4w + 3 of the slot and sends
-each half word to one tile on the reload bus (tile t receives chips
-256w + 32t to 256w + 32t + 31, the even tile of a pair in bits 31:0 of the
-word). In the compute phase it reads words 4w + 4 to 4w + 19 in turn and
-sends half-chips 8 x TAPS x (w + 1) + p (p = 0 to 2,046) into tile 7 as the
-head stream, one for each replica step.
+searches in the same order. The feeder reads words for two purposes.
+
+- In the load phase of window w it reloads each tile. Tile t receives the
+  TAPS / 2 chips that start at chip (8 x TAPS x w + TAPS x t) / 2, chip i of
+  them in bit i of ``rl_data``. At TAPS = 68 such a field starts at any even
+  bit of a word and can straddle two words.
+- In the compute phase it sends half-chips 8 x TAPS x (w + 1) + p (p = 0 to
+  2,047) into tile 7 as the head stream, one for each replica step. The last
+  step of a window takes a half-chip that no tap uses before the next
+  reload.
 
 Tile
 ~~~~
@@ -327,6 +334,57 @@ is captured at F and written into the register file at F + 1. A reload
 (``rl_en``, ``rl_data``) captured at F is written into the replica at F + 1.
 The sequencer never reloads a replica while it steps, and never loads a
 column while a read of it is in the pipeline.
+
+Tile port budgets
+~~~~~~~~~~~~~~~~~
+
+The tile is hardened alone, so each of its ports has a delay budget that the
+top must meet at the tile's pins. A budget counts from the mean clock arrival
+at the tile's registers and applies in ``func`` at SS. Every input is driven
+by ``BUFx4_ASAP7_75t_R`` and every output drives 5 fF. The wire delays below
+are estimates from the floorplan of the top.
+
+- A chain hop (sums, control word, replica) leaves a flip-flop of one tile and
+  enters the next tile across a channel of about 12 um. We allow the launching
+  tile 120 ps from its clock to its pin. This covers about 50 ps from clock to
+  QN of an LVT scan flop, 20 ps for the inverter that restores the polarity,
+  40 ps for the output buffer into 5 fF, the 5% derate and up to 15 ps of skew
+  between the port registers and the mean. The channel adds about 10 ps, so a
+  chain input arrives 130 ps after the clock. The receiving tile has the rest
+  of the period, less the 27 ps setup uncertainty, for its wire to the chain
+  adder, the 11-bit add and setup. For the launching tile the output is
+  therefore due 889 - 27 - 120 = 742 ps before the next edge.
+- The load and reload buses come from the spine registers in the channel
+  north of the tile. A spine register needs about 90 ps to its output and up
+  to 200 um of buffered wire along the spine about 120 ps more. With 40 ps of
+  margin for repair at the top the budget is 250 ps. The tile registers these
+  inputs at once and needs far less than the remaining 612 ps.
+- ``core_rst_n`` comes from the reset register of the top, up to about 300 um
+  from the farthest tile, and has 400 ps.
+- ``scan_en`` also drives the test enables of the clock gates. The gates take
+  their clock about 150 ps ahead of the mean and need about 75 ps of setup on
+  that pin, and the buffer tree of ``scan_en`` in the tile takes about 115 ps.
+  That leaves 450 ps outside the tile. ``scan_in`` and ``scan_out`` reach
+  single flip-flops and have 550 ps, the top's 355 ps at its test ports plus
+  about 200 ps across the top.
+
+Every minimum delay is 0. Each tile fixes the hold of its own inputs, and its
+outputs only need to change later than the hold uncertainty. Between two tiles
+this keeps the clock-to-output of the launching flip-flop (about 40 ps at FF)
+as margin against the skew between their clock pins.
+
+=============================================================  =========  =======  =======
+Ports                                                          Direction  Maximum  Minimum
+=============================================================  =========  =======  =======
+``sum_in``, ``ctl_in``, ``rep_in``                             in         130 ps   0
+``sum_out``, ``ctl_out``, ``rep_out``                          out        742 ps   0
+``ld_en``, ``ld_col``, ``ld_data``, ``rl_en``, ``rl_data``     in         250 ps   0
+``core_rst_n``                                                 in         400 ps   0
+``scan_en``                                                    in         450 ps   0
+``scan_in``                                                    in         550 ps   0
+``scan_out``                                                   out        550 ps   0
+every port in ``shift``                                        both       2.0 ns   0
+=============================================================  =========  =======  =======
 
 Sequencer and schedule
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -559,9 +617,10 @@ A search takes
 
 cycles, where G is the gap between windows for the pipeline to drain and D
 is the final drain of the sum chain, the accumulator and the peak unit into
-the result buffer. With G and D of a few tens of cycles, this is about
-84,800 cycles at TAPS = 64, against the limit of 95,000. At TAPS = 56 it
-would be 23 windows of 4,208 cycles, already 96,784. The testbench measures
+the result buffer. G is 8 cycles in the RTL and D a few tens. This gives
+about 80,600 cycles at TAPS = 68 (19 windows of 4,240 cycles) and 84,700 at
+TAPS = 64, against the limit of 95,000. At TAPS = 56 it would be 23 windows
+of 4,208 cycles, already 96,784. The testbench measures
 it from the cycle in which START is accepted to the cycle in which the last
 result beat is accepted, with the snapshot full and the keystream slot
 loaded, and prints ``FIGURE search_cycles N``.
