@@ -323,7 +323,10 @@ one, and the replica moves one tap a step across tile boundaries with no
 extra register. The tree stage count is the same in every tile.
 
 ``sum_out`` changes only at the edge that completes a valid slot. It holds
-its value after a word captured without valid and through a reset. A reset
+its value after a word captured without valid and through a reset. The
+reset is synchronous, so a slot that completes at the edge at which the
+reset is first sampled still lands, and the reset clears the valid bits at
+that same edge. A reset
 clears the valid bits of the control word and of the tree pipeline. It does
 not clear the register file or the replica, whose contents are undefined
 until they are loaded again.
@@ -346,14 +349,14 @@ are estimates from the floorplan of the top.
 
 - A chain hop (sums, control word, replica) leaves a flip-flop of one tile and
   enters the next tile across a channel of about 12 um. We allow the launching
-  tile 120 ps from its clock to its pin. This covers about 50 ps from clock to
-  QN of an LVT scan flop, 20 ps for the inverter that restores the polarity,
-  40 ps for the output buffer into 5 fF, the 5% derate and up to 15 ps of skew
-  between the port registers and the mean. The channel adds about 10 ps, so a
-  chain input arrives 130 ps after the clock. The receiving tile has the rest
+  tile 130 ps from its clock to its pin. This covers about 50 ps from clock to
+  QN of an LVT scan flop, 15 ps for the inverter that restores the polarity,
+  40 ps for the output buffer into 5 fF, the 5% derate and up to 20 ps by which
+  the port registers may follow the mean. The channel adds about 10 ps, so a
+  chain input arrives 140 ps after the clock. The receiving tile has the rest
   of the period, less the 27 ps setup uncertainty, for its wire to the chain
   adder, the 11-bit add and setup. For the launching tile the output is
-  therefore due 889 - 27 - 120 = 742 ps before the next edge.
+  therefore due 889 - 27 - 130 = 732 ps before the next edge.
 - The load and reload buses come from the spine registers in the channel
   north of the tile. A spine register needs about 90 ps to its output and up
   to 200 um of buffered wire along the spine about 120 ps more. With 40 ps of
@@ -376,8 +379,8 @@ as margin against the skew between their clock pins.
 =============================================================  =========  =======  =======
 Ports                                                          Direction  Maximum  Minimum
 =============================================================  =========  =======  =======
-``sum_in``, ``ctl_in``, ``rep_in``                             in         130 ps   0
-``sum_out``, ``ctl_out``, ``rep_out``                          out        742 ps   0
+``sum_in``, ``ctl_in``, ``rep_in``                             in         140 ps   0
+``sum_out``, ``ctl_out``, ``rep_out``                          out        732 ps   0
 ``ld_en``, ``ld_col``, ``ld_data``, ``rl_en``, ``rl_data``     in         250 ps   0
 ``core_rst_n``                                                 in         400 ps   0
 ``scan_en``                                                    in         450 ps   0
