@@ -1,0 +1,20 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit_note
+acq_tile_01,tile,place,-26.5,-646.7,-0.4,,,3508,TAPS 64; chains by position; scan_en budget 550 ps
+acq_tile_01,tile,cts,-27.0,-518.4,9.9,,,3834,clock gate SE setup from scan_en; 2035 hold buffers
+acq_tile_02,tile,place,-85.5,-1100.0,-0.4,,,3504,chains by clock branch; scan_en 450 ps; hold margin 5 ps
+acq_tile_02,tile,cts,-0.1,-0.1,-22.6,,,3719,hold repair blocked on scan_en at SE pins
+acq_tile_03,tile,place,-650.1,-1291917.0,-0.4,,,3529,scan enable branch added after placement; buffered as a chain
+acq_tile_03,tile,cts,-63.8,-102254.7,5.1,,,3792,failed: chain of buffers on scan_en_flops
+acq_tile_04,tile,place,-470.1,-803095.6,-0.4,,,3512,branch buffer dont_touch through placement; still a chain
+acq_tile_04,tile,cts,-58.8,-34922.6,5.3,,,3763,failed: same cause
+acq_tile_05,tile,place,-89.4,-293.4,-0.4,,,3734,TAPS 68; inverter pair starts the branch
+acq_tile_05,tile,cts,0.0,0.0,5.1,,,3953,tree and repair clean; placement had no setup repair
+acq_tile_06,tile,place,0.8,0.0,-0.4,,,3734,setup repair on ideal clocks after placement
+acq_tile_06,tile,cts,-11.5,-11.5,4.9,,,3951,ctl_out register 17 ps after the mean
+acq_tile_07,tile,place,0.6,0.0,-0.4,,,3735,chain hop 130 ps on the launching side
+acq_tile_07,tile,cts,-0.6,-0.6,5.1,,,3955,
+acq_tile_07,tile,grt,0.3,0.0,5.4,0,,3956,no overflow; M2 47% M3 42%
+acq_tile_07,tile,route,-4.3,-14.6,0.7,0,0,3956,sign-off timing on extracted layout; ctl_out and rd_data miss
+acq_tile_08,tile,cts,10.1,0.0,5.1,,,3956,setup repaired with 10 ps margin
+acq_tile_08,tile,grt,5.5,0.0,5.4,0,,3958,
+acq_tile_08,tile,route,2.4,0.0,-0.1,0,0,3958,hold at FF misses by 0.14 ps on ctl_in[22]

@@ -1,0 +1,43 @@
+include = "signoff/torino_acq.limits.toml"
+design = "designs/torino_acq.json"
+related_clocks = [["core_clk", "axi_clk"]]
+# Eight tiles and twelve SRAMs, about three times a single tile's run
+patience = 4
+
+[vars]
+top = "build/flow_top/results/asap7/torino_acq/base"
+tile = "build/flow_tile/results/asap7/acq_tile/base"
+
+[files]
+synth = "$top/1_2_yosys.v"
+odb = "$top/6_final.odb"
+gds = "$top/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/torino_acq/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/torino_acq/shift.sdc"]
+
+[[macro]]
+name = "acq_tile"
+lef = "$tile/acq_tile.lef"
+gds = "$tile/6_final.gds"
+lib = { slow = "$tile/acq_tile_slow.lib", typical = "$tile/acq_tile_typical.lib", fast = "$tile/acq_tile_fast.lib" }
+
+[[macro]]
+name = "fakeram7_2048x39"
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "The flow turns the top's flops into scan flops at the floorplan and stitches its own chains after global placement, in place of the constant that the RTL drives on their scan_out ports."
