@@ -1,0 +1,103 @@
+# Torino-ACQ
+
+Torino-ACQ is the Galileo E6-C acquisition engine of a GNSS receiver SoC. It
+correlates a 1 ms snapshot of 2-bit I and Q samples with the encrypted E6-C
+chips from the security module over 2,048 half-chip code phases and 8
+Doppler bins, and streams the two strongest peaks of each bin. It is
+hardened on ASAP7 at 1.125 GHz as eight correlator tiles (`acq_tile`) under
+the top `torino_acq`, which holds the 12 SRAMs.
+
+The design is not signed off. See [Status](#status).
+
+![Routed acq_tile, run acq_tile_08](runs/acq_tile/acq_tile.png)
+
+The routed tile of run `acq_tile_08` (108.0 x 68.04 um). The top's placed
+floorplan is in `runs/torino_acq/torino_acq_02_place.png`.
+
+## Targets and results
+
+Figures name the run that made them. The tile's come from a whole `signoff`
+run on run `acq_tile_08` (tile RTL of commit f4479cd). The top's come from
+the flow's own reports of run `torino_acq_02`, which rest on typical-only
+SRAM views and are estimates. Nothing at the top has been through `signoff`
+beyond the function checks and the early check.
+
+| Target | Requirement | Tile (`acq_tile_08`, signoff) | Top (`torino_acq_02`, flow) |
+|---|---|---|---|
+| Core clock at SS, setup | 889 ps, WNS >= 0 | +2.4 ps | -104.3 ps placed, -103.1 ps after the tree |
+| Hold at FF | >= 0 | -0.14 ps (one chain input) | +4.9 ps after the tree |
+| Search time | <= 95,000 cycles | - | 80,598 cycles (top bench workload) |
+| Cells | 26,000 a tile, 15,000 top | 25,657 synthesized at 68 taps | 43,693 synthesized |
+| Tile utilization | 54% | 56.8% placed (54% at synthesis) | - |
+| Routing layers | tile M1-M6, top M1-M7 | M2-M6, 0 router violations | not routed |
+| DRC, LVS | clean | pass, pass | not run |
+| SLVT share | <= 35% | 6.4% placed | 10.2% after the tree |
+| Static IR drop | tile 1.0%, top 2.0% | 0.29% at 15.9 mW | not run |
+| Scan chains | <= 1,024 flops | 4 x 1,011 | 7 core chains of about 990, 1 AXI of 653 |
+| Clock slew at flops (TT) | <= 60 ps | 37.9 ps | not run |
+| AXI and core trees at crossings | within 30 ps, SS and FF | - | 28.2 ps SS, 44.2 ps FF |
+| Mutants caught | 85% of 30, 70% of 20 control | 30/30, 20/20 | 27/30, 19/20 |
+| Coverage, lines and branches | 90% | 100%, 100% | 805/807, 325/326 |
+
+## Status
+
+Closed at this commit:
+
+- Specification, interface, floorplan plan, design review and integration
+  notes in `doc/`. `TAPS` is 68, set from the first synthesis.
+- Reference model, RTL of both levels, and both testbenches passing, with
+  the search-time figure printed by the workload run.
+- Tile routed to GDS and abstract views. Its whole `signoff` run fails only
+  on one hold path 0.14 ps short at FF and on the missing run record.
+- Top synthesized, floorplanned, placed and clock-tree built on the tile's
+  own views.
+- The project's own checks: four-state simulation, scan shift simulation,
+  register-file report, SLVT share, floorplan checks of both levels, clock
+  match at the crossing registers, tile power for the top's IR analysis.
+
+Open (each is listed in `signoff/pending` where `signoff` judges it):
+
+- The top is not routed, and no whole `signoff` run has been made on it.
+- The ready outputs `ks_ready`, `s_axil_awready`, `s_axil_wready` and
+  `s_axil_arready` are cleared from their port resets by a gate, as the
+  specification requires, and that path cannot meet the port budgets. The
+  AXI4-Lite budgets alone (890 ps in, 890 ps out) exceed the 1,778 ps
+  period before any gate.
+- The AXI clock tree matches the core tree within 28.2 ps at SS but 44.2 ps
+  at FF, against 30 ps.
+- SRAM clock pins at the top land off their target latency, which costs
+  about 12,000 hold buffers.
+- Flat timing across the levels has not been run.
+- RTL freeze has not been declared.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `doc/` | specification, interface, floorplan and timing plan, design review, integration notes |
+| `model/` | Python reference model and its unit tests |
+| `rtl/` | SystemVerilog, one module per file |
+| `tb/` | testbenches of the tile and the top, SRAM and clock-gate models |
+| `tests/` | vector generators and the generated vectors (`tests/cases/`) |
+| `constraints/` | SDC by level and mode |
+| `flow/` | ORFS configurations, Tcl hooks and Python floorplan generators |
+| `scripts/` | the project's own checks |
+| `signoff/` | sign-off configurations, locked limits and the pending list |
+| `runs/` | table of runs, run records and layout pictures |
+
+## Tools
+
+The flow needs the tools installed on the build machine: OpenROAD and
+OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`, Verilator,
+Icarus Verilog, KLayout, Python 3 with NumPy, and the ASAP7 platform of
+ORFS. Sign-off is the installed `signoff` command, which the project needs
+and does not contain.
+
+## Commands
+
+| Command | What it does |
+|---|---|
+| `make ci` | the test command: lock, model tests, design and bench at both levels, tile flow through global placement with its checks, early sign-off of both levels |
+| `make tile` | tile from RTL to GDS and abstract views |
+| `make top` | top from RTL to GDS, using the tile's views |
+| `make signoff` | both levels from a clean checkout to GDS, then `signoff` and the project's scripts |
