@@ -18,3 +18,6 @@ acq_tile_07,tile,route,-4.3,-14.6,0.7,0,0,3956,sign-off timing on extracted layo
 acq_tile_08,tile,cts,10.1,0.0,5.1,,,3956,setup repaired with 10 ps margin
 acq_tile_08,tile,grt,5.5,0.0,5.4,0,,3958,
 acq_tile_08,tile,route,2.4,0.0,-0.1,0,0,3958,hold at FF misses by 0.14 ps on ctl_in[22]
+acq_tile_09,tile,cts,10.1,0.0,10.0,,,3968,hold repaired with 10 ps margin
+acq_tile_09,tile,grt,4.8,0.0,10.1,0,,3971,
+acq_tile_09,tile,route,-14.2,-49.7,4.7,0,0,3971,register-file read path misses; needs a replicated read address in the RTL
