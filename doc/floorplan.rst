@@ -33,14 +33,14 @@ Keep-out                   450 to 495, 285 to 330      nothing: no cells, macros
 
 Tile rows and orientation:
 
-=====  =======================  ============  ===========
-Row    Tiles (west, east)       Chain flows   Orientation
-=====  =======================  ============  ===========
-0      ``u_tile1``, ``u_tile0`` west          R180
-1      ``u_tile2``, ``u_tile3`` east          R0
-2      ``u_tile5``, ``u_tile4`` west          R180
-3      ``u_tile6``, ``u_tile7`` east          R0
-=====  =======================  ============  ===========
+=====  ========================  ============  ===========
+Row    Tiles (west, east)        Chain flows   Orientation
+=====  ========================  ============  ===========
+0      ``u_tile1``, ``u_tile0``  west          R180
+1      ``u_tile2``, ``u_tile3``  east          R0
+2      ``u_tile5``, ``u_tile4``  west          R180
+3      ``u_tile6``, ``u_tile7``  east          R0
+=====  ========================  ============  ===========
 
 East-flowing rows are placed R0 and west-flowing rows R180, so every tile's
 north edge faces a spine. Spine A runs in the channel between rows 0 and 1,

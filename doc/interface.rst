@@ -84,24 +84,24 @@ A register read takes 3 AXI cycles from the address handshake to the end of
 the data handshake at the earliest, and a write 4 cycles from the cycle in
 which both its address and data are valid.
 
-======  ==============  ======  ============================================
-Offset  Name            Access  Contents
-======  ==============  ======  ============================================
-0x000   ``CTRL``        W       strobes: bit 0 START, bit 1 ABORT, bit 2
-                                KS_CLEAR; reads 0
-0x004   ``STATUS``      R/W1C   state and sticky flags (below)
-0x008   ``IRQ_EN``      R/W     interrupt enables for the sticky flags, at
-                                their STATUS bit positions
-0x00C   ``SNAP_CTRL``   W       strobe: bit 0 ARM; reads 0
-0x010   ``SNAP_BASE``   R/W     bits 8:0, first snapshot word of a search
-0x014   ``SNAP_LEVEL``  R       bits 9:0, snapshot words filled (0 to 512)
-0x100   ``NCO_PHASE0``  R/W     initial phase of bin 0, 32 bits
-0x104   ``NCO_FREQ0``   R/W     phase step of bin 0 per sample, 32 bits
-...     ...             ...     bin d at 0x100 + 8d and 0x104 + 8d
-0x138   ``NCO_PHASE7``  R/W
-0x13C   ``NCO_FREQ7``   R/W
-0x20000 ``ACC``         R       read window, 0x20000 to 0x3FFFC (below)
-======  ==============  ======  ============================================
+=======  ==============  ======  ============================================
+Offset   Name            Access  Contents
+=======  ==============  ======  ============================================
+0x000    ``CTRL``        W       strobes: bit 0 START, bit 1 ABORT, bit 2
+                                 KS_CLEAR; reads 0
+0x004    ``STATUS``      R/W1C   state and sticky flags (below)
+0x008    ``IRQ_EN``      R/W     interrupt enables for the sticky flags, at
+                                 their STATUS bit positions
+0x00C    ``SNAP_CTRL``   W       strobe: bit 0 ARM; reads 0
+0x010    ``SNAP_BASE``   R/W     bits 8:0, first snapshot word of a search
+0x014    ``SNAP_LEVEL``  R       bits 9:0, snapshot words filled (0 to 512)
+0x100    ``NCO_PHASE0``  R/W     initial phase of bin 0, 32 bits
+0x104    ``NCO_FREQ0``   R/W     phase step of bin 0 per sample, 32 bits
+...      ...             ...     bin d at 0x100 + 8d and 0x104 + 8d
+0x138    ``NCO_PHASE7``  R/W
+0x13C    ``NCO_FREQ7``   R/W
+0x20000  ``ACC``         R       read window, 0x20000 to 0x3FFFC (below)
+=======  ==============  ======  ============================================
 
 All R/W registers reset to 0.
 

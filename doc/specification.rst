@@ -527,12 +527,12 @@ such a read is in flight.
 Clocks, resets and modes
 ------------------------
 
-============  ===========  ============================  =========================
-Clock         Port         Period                        Domain
-============  ===========  ============================  =========================
-``core_clk``  ``core_clk`` 889 ps (func), 5 ns (shift)   everything but the slave
-``axi_clk``   ``axi_clk``  1,778 ps (func), 5 ns (shift) AXI4-Lite slave, registers
-============  ===========  ============================  =========================
+============  ============  =============================  ==========================
+Clock         Port          Period                         Domain
+============  ============  =============================  ==========================
+``core_clk``  ``core_clk``  889 ps (func), 5 ns (shift)    everything but the slave
+``axi_clk``   ``axi_clk``   1,778 ps (func), 5 ns (shift)  AXI4-Lite slave, registers
+============  ============  =============================  ==========================
 
 ``axi_clk`` is divided from ``core_clk`` outside the block by the SoC clock
 controller and is edge-aligned with it. Every rising edge of ``axi_clk``
