@@ -24,3 +24,33 @@ top-slvt:
 
 top-tile-power:
 	$(PYTHON) scripts/tile_power_check.py build/signoff/acq_tile/report.json
+
+# FLAT TIMING
+# The top's parasitics are estimated from placement until the top has its
+# own sign-off run, and the script says so in its result line.
+STA         ?= sta
+FLAT_DIR    := $(BUILD)/flat
+FLAT_TILE   := $(BUILD)/signoff/acq_tile
+FLAT_TOP    := $(BUILD)/signoff/torino_acq
+FLAT_TOP_DB ?= $(TOP_RESULTS)/4_cts.odb
+
+.PHONY: top-flat-timing
+top-flat-timing:
+	mkdir -p $(FLAT_DIR)
+	export PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 ACQ_FLAT_DIR=$(FLAT_DIR) \
+	  SLOW_LIB_FILES="$$($(TOP_ORFS) print-SLOW_LIB_FILES | sed 's/^[A-Z_]*: //')" \
+	  FAST_LIB_FILES="$$($(TOP_ORFS) print-FAST_LIB_FILES | sed 's/^[A-Z_]*: //')"; \
+	if [ ! -f $(FLAT_TOP)/parasitics/SS.spef ]; then \
+	  ACQ_TOP_DB=$(FLAT_TOP_DB) $(OPENROAD) -no_splash -exit -threads 4 scripts/flat_timing.tcl \
+	    > $(FLAT_DIR)/top_parasitics.log 2>&1 || exit 1; \
+	fi; \
+	status=0; \
+	for mode in func shift; do for corner in slow fast; do \
+	  spef=$$(if [ $$corner = slow ]; then echo SS; else echo FF; fi); top=""; \
+	  if [ -f $(FLAT_TOP)/parasitics/$$spef.spef ]; then \
+	    top="ACQ_TOP_NETLIST=$(FLAT_TOP)/layout/final.v ACQ_TOP_SPEF=$(FLAT_TOP)/parasitics/$$spef.spef"; fi; \
+	  env $$top ACQ_FLAT_MODE=$$mode ACQ_FLAT_CORNER=$$corner \
+	    ACQ_TILE_NETLIST=$(FLAT_TILE)/layout/final.v ACQ_TILE_SPEF=$(FLAT_TILE)/parasitics/$$spef.spef \
+	    $(STA) -no_splash -exit -threads 4 scripts/flat_timing.tcl > $(FLAT_DIR)/$${mode}_$$corner.log 2>&1 || status=1; \
+	  grep "^FLAT TIMING" $(FLAT_DIR)/$${mode}_$$corner.log; \
+	done; done; exit $$status
