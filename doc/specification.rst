@@ -38,6 +38,8 @@ Sizing
 The sizing parameter is ``TAPS``, the number of taps in one tile. The plan
 started from 64. The first synthesis gave 24,071 cells for a tile of 64
 taps, and 68 taps come nearest the planned 26,000 cells, so ``TAPS`` is 68.
+A later change to the register-file read select (decoded selects) brought
+the tile down to 17,348 cells at 68 taps, so the choice is open again.
 The usable range is 60 to 80 in steps of 4, because below 60 a search no
 longer fits in 95,000 cycles (see `Search time`_). The following follow from
 it and are derived in the RTL package ``acq_pkg``:

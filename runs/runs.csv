@@ -21,3 +21,4 @@ acq_tile_08,tile,route,2.4,0.0,-0.1,0,0,3958,hold at FF misses by 0.14 ps on ctl
 acq_tile_09,tile,cts,10.1,0.0,10.0,,,3968,hold repaired with 10 ps margin
 acq_tile_09,tile,grt,4.8,0.0,10.1,0,,3971,
 acq_tile_09,tile,route,-14.2,-49.7,4.7,0,0,3971,register-file read path misses; needs a replicated read address in the RTL
+acq_tile_10,tile,signoff,-4.8,-35.0,5.8,0,0,3485,decoded read selects; 17348 cells; scan_en to SE pins misses

@@ -9,32 +9,32 @@ the top `torino_acq`, which holds the 12 SRAMs.
 
 The design is not signed off. See [Status](#status).
 
-![Routed acq_tile, run acq_tile_08](runs/acq_tile/acq_tile.png)
+![Routed acq_tile, run acq_tile_10](runs/acq_tile/acq_tile.png)
 
-The routed tile of run `acq_tile_08` (108.0 x 68.04 um). The top's placed
+The routed tile of run `acq_tile_10` (93.74 x 68.04 um). The top's placed
 floorplan is in `runs/torino_acq/torino_acq_02_place.png`.
 
 ## Targets and results
 
 Figures name the run that made them. The tile's come from a whole `signoff`
-run on run `acq_tile_08` (tile RTL of commit f4479cd). The top's come from
+run on run `acq_tile_10` (tile RTL of commit f8b3434). The top's come from
 the flow's own reports of run `torino_acq_02`, which rest on typical-only
 SRAM views and are estimates. Nothing at the top has been through `signoff`
 beyond the function checks and the early check.
 
-| Target | Requirement | Tile (`acq_tile_08`, signoff) | Top (`torino_acq_02`, flow) |
+| Target | Requirement | Tile (`acq_tile_10`, signoff) | Top (`torino_acq_02`, flow) |
 |---|---|---|---|
-| Core clock at SS, setup | 889 ps, WNS >= 0 | +2.4 ps | -104.3 ps placed, -103.1 ps after the tree |
-| Hold at FF | >= 0 | -0.14 ps (one chain input) | +4.9 ps after the tree |
+| Core clock at SS, setup | 889 ps, WNS >= 0 | -4.8 ps (scan_en to 13 SE pins) | -104.3 ps placed, -103.1 ps after the tree |
+| Hold at FF | >= 0 | +5.8 ps | +4.9 ps after the tree |
 | Search time | <= 95,000 cycles | - | 80,598 cycles (top bench workload) |
-| Cells | 26,000 a tile, 15,000 top | 25,657 synthesized at 68 taps | 43,693 synthesized |
-| Tile utilization | 54% | 56.8% placed (54% at synthesis) | - |
+| Cells | 26,000 a tile, 15,000 top | 17,348 synthesized at 68 taps | 43,693 synthesized |
+| Tile utilization | 54% | 58.2% routed (54% at synthesis) | - |
 | Routing layers | tile M1-M6, top M1-M7 | M2-M6, 0 router violations | not routed |
 | DRC, LVS | clean | pass, pass | not run |
-| SLVT share | <= 35% | 6.4% placed | 10.2% after the tree |
-| Static IR drop | tile 1.0%, top 2.0% | 0.29% at 15.9 mW | not run |
-| Scan chains | <= 1,024 flops | 4 x 1,011 | 7 core chains of about 990, 1 AXI of 653 |
-| Clock slew at flops (TT) | <= 60 ps | 37.9 ps | not run |
+| SLVT share | <= 35% | 6.4% placed (run 09) | 10.2% after the tree |
+| Static IR drop | tile 1.0%, top 2.0% | 0.39% at 14.1 mW | not run |
+| Scan chains | <= 1,024 flops | 4 x 1,019 | 7 core chains of about 990, 1 AXI of 653 |
+| Clock slew at flops (TT) | <= 60 ps | 26.5 ps | not run |
 | AXI and core trees at crossings | within 30 ps, SS and FF | - | 28.2 ps SS, 44.2 ps FF |
 | Mutants caught | 85% of 30, 70% of 20 control | 30/30, 20/20 | 27/30, 19/20 |
 | Coverage, lines and branches | 90% | 100%, 100% | 805/807, 325/326 |
@@ -47,17 +47,24 @@ Closed at this commit:
   notes in `doc/`. `TAPS` is 68, set from the first synthesis.
 - Reference model, RTL of both levels, and both testbenches passing, with
   the search-time figure printed by the workload run.
-- Tile routed to GDS and abstract views. Its whole `signoff` run fails only
-  on one hold path 0.14 ps short at FF and on the missing run record.
-- Top synthesized, floorplanned, placed and clock-tree built on the tile's
-  own views.
+- Tile routed to GDS and abstract views. Its whole `signoff` run is OPEN on
+  one item: 13 scan-enable endpoints 4.8 ps short at SS. Every other check
+  passes.
+- Top synthesized, floorplanned, placed and clock-tree built on the views of
+  the earlier, larger tile (run `acq_tile_08`).
 - The project's own checks: four-state simulation, scan shift simulation,
   register-file report, SLVT share, floorplan checks of both levels, clock
   match at the crossing registers, tile power for the top's IR analysis.
 
 Open (each is listed in `signoff/pending` where `signoff` judges it):
 
-- The top is not routed, and no whole `signoff` run has been made on it.
+- The top is not routed, and no whole `signoff` run has been made on it. It
+  must be rebuilt on the smaller tile of run `acq_tile_10`.
+- The tile has 17,348 cells at 68 taps since the read selects were decoded,
+  well below the planned 26,000. `TAPS` was set on the first synthesis and
+  has not been revisited.
+- Flat timing (`make top-flat-timing`) fails on the reset into the tiles
+  (-51 ps, estimated) besides the ready ports.
 - The ready outputs `ks_ready`, `s_axil_awready`, `s_axil_wready` and
   `s_axil_arready` are cleared from their port resets by a gate, as the
   specification requires, and that path cannot meet the port budgets. The
