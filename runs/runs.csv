@@ -22,3 +22,9 @@ acq_tile_09,tile,cts,10.1,0.0,10.0,,,3968,hold repaired with 10 ps margin
 acq_tile_09,tile,grt,4.8,0.0,10.1,0,,3971,
 acq_tile_09,tile,route,-14.2,-49.7,4.7,0,0,3971,register-file read path misses; needs a replicated read address in the RTL
 acq_tile_10,tile,signoff,-4.8,-35.0,5.8,0,0,3485,decoded read selects; 17348 cells; scan_en to SE pins misses
+torino_acq_01,top,place,-150.7,-8132.4,,,,6385,planning abstract 95.9 x 67.0 um; reset-to-ready and row-turn budgets miss
+torino_acq_01,top,cts,-200.2,-56732.2,-45.9,,,,planning abstract; AXI match overshot by 117 ps; tiles on the macro tree
+torino_acq_02,top,place,-104.3,-422.2,-15.0,,,6440,tile views 108.0 x 68.04 um; only reset-to-ready ports and two sequencer flops miss
+torino_acq_02,top,cts,-103.1,-1580.8,4.9,,,7638,11983 hold buffers; SRAM clock pins off target; AXI match fails at FF
+torino_acq_03,top,cts,-103.3,-1141.2,9.9,,,7076,macro clock buffers at the pins; AXI match after them with SLVT buffers; scan order by clock net; 4364 hold buffers
+torino_acq_04,top,grt,-105.6,-927.8,-49.5,0,,7388,win_data crosses the die twice (-84.1 ps); spine clock slew 438 ps; detailed route stopped

@@ -3,8 +3,8 @@ torino_acq_03: macro clock pins, AXI match and scan order
 
 These runs rebuild the top's clock tree step from the placed database of
 torino_acq_02, then place again with a new scan order (run 8). Run 8 reads
-the tile views that the tile flow wrote last, whose insertion delay is
-251.4 ps instead of 252.1 ps. The SRAM views are typical only, so every
+a later write of the tile views, still 108.0 x 68.04 um, whose insertion
+delay is 251.4 ps instead of 252.1 ps. The SRAM views are typical only, so every
 figure here is an estimate from placement parasitics.
 
 .. image:: torino_acq_03_cts.png

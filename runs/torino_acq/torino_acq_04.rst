@@ -5,6 +5,12 @@ This run routes the clock tree database of torino_acq_03 (run 8) globally,
 on M2 to M7. Timing is read from global routing parasitics with typical-only
 SRAM views, so every figure is an estimate.
 
+The layout holds the 108.0 x 68.04 um tile. The tile flow wrote new views
+while this run was routing (93.74 x 68.04 um, insertion delay 238.2 ps),
+and the read-back below took its Liberty from them. The failing paths are
+inside the top and do not depend on it, but the figures at tile ports do,
+and the next top run has to start from the floorplan.
+
 .. image:: torino_acq_04_grt.png
 
 Overflow and congestion
@@ -31,11 +37,11 @@ M7     1,641,599   30,065      1.8%
 The GUI could not write its congestion heat map on this machine
 (GUI-0078), so the map was taken from the route guides in bins of 33 um,
 as the share of each layer's tracks that the guides use. The one crowded
-spot is the west strip between y 99 and 132 um, beside the keystream
-SRAMs, where the loader and feeder logic uses 68% of the M2 tracks and 60%
-of M3. The derating leaves about 72% of the tracks to the router, so that
-bin is nearly full on M2. The channel above the bank uses 35 to 49%, and the
-spines 15 to 25%. Nothing else exceeds 35%.
+spot is the dense logic of the west strip between the keystream and
+snapshot SRAMs (y 99 to 132 um), which uses 68% of the M2 tracks and 60% of
+M3. The derating leaves about 72% of the tracks to the router, so that bin
+is nearly full on M2. The rest of the west strip uses up to 50%, the logic
+above the bank 35 to 49%, and the spines 15 to 25%.
 
 Repair
 ------
@@ -43,32 +49,33 @@ Repair
 Repair of slew and load inserted 201 buffers on 150 nets, among them the
 test enables of the loader's clock gates. Setup repair started from 328
 failing endpoints (-224.0 ps at ``u_loader.snap_rd_addr[8]``) and ended,
-in the session, with the five ready outputs alone. Hold repair took
-34.5 minutes and did not finish::
+in the session, with five, the worst at ``s_axil_awready``. Hold repair
+took 34.5 minutes and did not finish::
 
     [WARNING RSZ-0064] Unable to repair all hold checks within margin.
 
 The database holds 7,818 hold buffers after global routing, against 4,364
-after the tree. Most of the new ones sit on scan inputs of the spine
-registers, whose gated clock branch runs the length of spine B. Its slew
-reads 438 ps at the flops with routed layers, over the 320 ps limit, where
-the placement estimate on M5 showed none.
+after the tree. The worst endpoint throughout was a scan input of a spine
+register, whose gated clock branch runs the length of spine B. With routed
+layers its slew reads 438 ps at the flops, over the 320 ps limit.
 
 Timing
 ------
 
 Read back from the database, setup misses on 23 endpoints at SS:
 
-- the five ready outputs cleared from their port resets (up to -105.6 ps);
-- nine bits of ``u_bridge.win_data`` (up to -84.1 ps);
-- ``u_sequencer.rl_req`` (-43.6 ps), whose input has 619 ps of slew;
-- NCO 4 (up to -22.4 ps), the result stream's clock gate (-8.6 ps) and five
-  keystream input bits and a feeder SRAM input (up to -4.4 ps).
+- four ready outputs cleared from their port resets (up to -105.6 ps);
+- six bits of ``u_bridge.win_data`` (up to -84.1 ps);
+- ``u_sequencer.rl_req`` (-43.6 ps), whose input has 619 ps of slew, and
+  ``u_sequencer.cyc_q[12]`` (-5.4 ps);
+- five bits of NCO 4 (up to -22.4 ps), the result stream's clock gate
+  (-8.6 ps), a feeder SRAM input (-4.4 ps) and four keystream input bits
+  (up to -2.9 ps).
 
 The ``win_data`` path leaves ``u_regs.win_req`` in the west strip, crosses
 the die to the half-select gates, which are placed beside the bank because
 36 of their inputs come from ``u_bank.win_data``, and crosses back to the
-flops in the west. The two crossings cost about 180 ps of wire::
+flops in the west. The two crossings cost about 200 ps of wire::
 
      40.1   68.2   27.5 1246.0 v place7074/Y (BUFx6f_ASAP7_75t_L)
            186.8   61.2 1307.2 v place7073/A (BUFx12f_ASAP7_75t_SL)
@@ -100,9 +107,11 @@ Detailed routing
 ----------------
 
 Detailed routing was started when global routing ended, because the setup
-repair's last line showed only the ready outputs failing. It was stopped in
+repair's last line showed five failing endpoints led by a ready output. It
+was stopped in
 its first iteration, once the read-back showed ``win_data`` at -84.1 ps,
-beyond the -45 ps that allows a detailed route. No DRC count exists.
+beyond the -45 ps at which detailed routing is started. No DRC count
+exists.
 
 Next
 ----

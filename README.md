@@ -18,24 +18,24 @@ floorplan is in `runs/torino_acq/torino_acq_02_place.png`.
 
 Figures name the run that made them. The tile's come from a whole `signoff`
 run on run `acq_tile_10` (tile RTL of commit f8b3434). The top's come from
-the flow's own reports of run `torino_acq_02`, which rest on typical-only
+the flow's own reports of runs `torino_acq_02` to `torino_acq_04`, which rest on typical-only
 SRAM views and are estimates. Nothing at the top has been through `signoff`
 beyond the function checks and the early check.
 
-| Target | Requirement | Tile (`acq_tile_10`, signoff) | Top (`torino_acq_02`, flow) |
+| Target | Requirement | Tile (`acq_tile_10`, signoff) | Top (`torino_acq_04`, flow) |
 |---|---|---|---|
-| Core clock at SS, setup | 889 ps, WNS >= 0 | -4.8 ps (scan_en to 13 SE pins) | -104.3 ps placed, -103.1 ps after the tree |
-| Hold at FF | >= 0 | +5.8 ps | +4.9 ps after the tree |
+| Core clock at SS, setup | 889 ps, WNS >= 0 | -4.8 ps (scan_en to 13 SE pins) | -104.3 ps placed, -105.6 ps at global route (-84.1 ps without the ready ports) |
+| Hold at FF | >= 0 | +5.8 ps | +9.9 ps after the tree, -49.5 ps at global route |
 | Search time | <= 95,000 cycles | - | 80,598 cycles (top bench workload) |
 | Cells | 26,000 a tile, 15,000 top | 17,348 synthesized at 68 taps | 43,693 synthesized |
 | Tile utilization | 54% | 58.2% routed (54% at synthesis) | - |
-| Routing layers | tile M1-M6, top M1-M7 | M2-M6, 0 router violations | not routed |
+| Routing layers | tile M1-M6, top M1-M7 | M2-M6, 0 router violations | global route only, 0 overflow |
 | DRC, LVS | clean | pass, pass | not run |
 | SLVT share | <= 35% | 6.4% placed (run 09) | 10.2% after the tree |
 | Static IR drop | tile 1.0%, top 2.0% | 0.39% at 14.1 mW | not run |
 | Scan chains | <= 1,024 flops | 4 x 1,019 | 7 core chains of about 990, 1 AXI of 653 |
 | Clock slew at flops (TT) | <= 60 ps | 26.5 ps | not run |
-| AXI and core trees at crossings | within 30 ps, SS and FF | - | 28.2 ps SS, 44.2 ps FF |
+| AXI and core trees at crossings | within 30 ps, SS and FF | - | -11.5 ps SS, +16.4 ps FF (`torino_acq_03`) |
 | Mutants caught | 85% of 30, 70% of 20 control | 30/30, 20/20 | 27/30, 19/20 |
 | Coverage, lines and branches | 90% | 100%, 100% | 805/807, 325/326 |
 
@@ -50,8 +50,9 @@ Closed at this commit:
 - Tile routed to GDS and abstract views. Its whole `signoff` run is OPEN on
   one item: 13 scan-enable endpoints 4.8 ps short at SS. Every other check
   passes.
-- Top synthesized, floorplanned, placed and clock-tree built on the views of
-  the earlier, larger tile (run `acq_tile_08`).
+- Top synthesized, floorplanned, placed, clock-tree built and globally
+  routed with no overflow, on the views of the earlier, larger tile (run
+  `acq_tile_08`). The AXI and core trees match within 30 ps at SS and FF.
 - The project's own checks: four-state simulation, scan shift simulation,
   register-file report, SLVT share, floorplan checks of both levels, clock
   match at the crossing registers, tile power for the top's IR analysis.
@@ -70,10 +71,9 @@ Open (each is listed in `signoff/pending` where `signoff` judges it):
   specification requires, and that path cannot meet the port budgets. The
   AXI4-Lite budgets alone (890 ps in, 890 ps out) exceed the 1,778 ps
   period before any gate.
-- The AXI clock tree matches the core tree within 28.2 ps at SS but 44.2 ps
-  at FF, against 30 ps.
-- SRAM clock pins at the top land off their target latency, which costs
-  about 12,000 hold buffers.
+- At global route the top misses setup by 84.1 ps on the read-window word
+  (`u_bridge.win_data`, whose select logic sits at the bank) and hold by
+  49.5 ps at FF, with a 438 ps clock slew on spine B's gated branch.
 - Flat timing across the levels has not been run.
 - RTL freeze has not been declared.
 
