@@ -3,11 +3,18 @@
 CI_OUT := $(BUILD)/ci
 
 # CONTINUOUS INTEGRATION
-# Function checks and the placement flow run side by side, four and eight
-# threads, so that the whole target stays near 25 minutes.
+# Function checks and the placement flow run side by side, so that the whole
+# target stays near 25 minutes. They run as two shell jobs, not as make -j2,
+# because a job server would reach ORFS and run its synthesis steps at once.
 ci:
 	signoff lock
-	$(MAKE) --no-print-directory -j2 ci-function ci-flow
+	mkdir -p $(CI_OUT)
+	$(MAKE) --no-print-directory ci-function > $(CI_OUT)/function.log 2>&1 & function_job=$$!; \
+	$(MAKE) --no-print-directory ci-flow; flow=$$?; \
+	wait $$function_job; function=$$?; \
+	cat $(CI_OUT)/function.log; \
+	echo "ci: function exit $$function, flow exit $$flow"; \
+	test $$function -eq 0 && test $$flow -eq 0
 
 ci-function: check-model
 	signoff run signoff/acq_tile.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/tile_function
