@@ -16,13 +16,13 @@ are in um from the south-west corner of the die.
 =========================  ==========================  ==================================
 Region                     Box (x, y)                  Contents
 =========================  ==========================  ==================================
-West strip                 0 to 32, 0 to 330           snapshot SRAMs (MY, pins east) at
+West strip                 0 to 60, 0 to 330           snapshot SRAMs (MY, pins east) at
                                                        y 150 to 320 beside the loader;
                                                        AXI slave, registers and the
                                                        core-side crossing registers north
                                                        of them; keystream SRAMs (MY) at
                                                        y 8 to 94 beside the feeder
-Tile array                 36 to 264, 8 to 316         2 columns x 4 rows, 12 um channels
+Tile array                 65 to 264, 8 to 316         2 columns x 4 rows, 12 um channels
 Accumulator bank           271 to 493, 4 to 171        four SRAM pairs for bins {0,4},
                                                        {1,5}, {2,6}, {3,7}
 Result stream logic        above the bank              pins on the east edge, y 180 to 280
@@ -58,11 +58,14 @@ Tile
 ----
 
 The first plan assumed a tile of 96 x 68 um, which holds 3,500 um2 of cells
-at 54%. At 68 taps the synthesized tile needs a core of 105.84 x 65.88 um
-for 54%, so the tile is 108.0 x 68.04 um and the array's pitch is 120.0 x
-80.04 um. The array keeps its east edge at x 264 and grows west, which
-leaves a west strip of 32 um instead of the planned 56 um. The snapshot and
-keystream SRAMs (16.7 um wide) keep about 15 um of logic beside them.
+at 54%. At 68 taps, with decoded read selects, the synthesized tile needs a
+core of 91.48 x 65.88 um for 54%, so the tile is 93.74 x 68.04 um and the
+array's pitch is 105.74 x 80.04 um. The array keeps its east edge at x 264
+and grows west as the tile grows; at this size it starts at x 64.5 and
+leaves a west strip of 60.5 um. The snapshot and keystream SRAMs (16.7 um
+wide) keep about 43 um of logic beside them. The floorplan generator reads
+the tile's size from its abstract and stops when the strip would fall under
+30 um.
 
 Inside a tile the TAPS / 4 sample columns run west to east. Each column
 holds its register-file bits, read selects, tree input registers and
