@@ -16,7 +16,7 @@ DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*
 ORFS_ARGS := NUM_CORES=$(NUM_CORES) PROJECT_DIR=$(PROJECT) DONT_USE_CELLS='$(DONT_USE)'
 
 .PHONY: tile tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route \
-        tile-final tile-abstract tile-report tile-check tile-early tile-image
+        tile-eco tile-final tile-abstract tile-report tile-check tile-early tile-image
 
 # TILE
 TILE_CONFIG  := flow/acq_tile/config.mk
@@ -65,11 +65,20 @@ tile-grt: tile-cts
 
 tile-route: tile-grt
 	$(STAGE) --stamp $(TILE_STAMPS)/route --after $(TILE_STAMPS)/grt \
-	  --result $(TILE_RESULTS)/5_route.odb \
-	  --run "$(TILE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc"
+	  --result $(TILE_RESULTS)/5_3_fillcell.odb \
+	  --run "$(TILE_ORFS) do-5_2_route do-5_3_fillcell"
 
-tile-final: tile-route
-	$(STAGE) --stamp $(TILE_STAMPS)/final --after $(TILE_STAMPS)/route \
+# ECO on the routed database: extracted parasitics at each corner, timing
+# repair, incremental global and detailed route. It writes 5_route.odb.
+tile-eco: tile-route
+	$(STAGE) --stamp $(TILE_STAMPS)/eco --after $(TILE_STAMPS)/route \
+	  --result $(TILE_RESULTS)/5_route.odb --inputs flow/common/eco.tcl \
+	  --config $(TILE_CONFIG) --sections ECO \
+	  --run "rm -f $(TILE_RESULTS)/5_route.odb && $(TILE_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/common/eco.tcl \
+	    RUN_LOG_NAME_STEM=5_4_eco && grep -q '^ECO DONE' $(TILE_BUILD)/logs/asap7/acq_tile/base/5_4_eco.log"
+
+tile-final: tile-eco
+	$(STAGE) --stamp $(TILE_STAMPS)/final --after $(TILE_STAMPS)/eco \
 	  --result $(TILE_RESULTS)/6_final.gds \
 	  --run "$(TILE_ORFS) do-finish do-gds"
 
@@ -100,4 +109,5 @@ tile-image:
 
 include flow/torino_acq/rules.mk
 include scripts/checks.mk
+include scripts/selftest.mk
 include scripts/ci.mk

@@ -163,14 +163,11 @@ foreach inst [$block getInsts] {
 }
 
 # READ PATH TIMING
-set raddr_flops {}
-foreach cell [get_cells u_control.field_q*] {
-  if {[regexp {field_q\\?\[([0-9]+)\\?\]} [get_full_name $cell] -> bit] && $bit >= 2 && $bit <= 13} {
-    lappend raddr_flops $cell
-  }
-}
-if {[llength $raddr_flops] != 12} {
-  fail "found [llength $raddr_flops] raddr flops (u_control.field_q\[13:2\]), expected 12"
+# The read address is kept one-hot in 32 flops (4 ports x 8 entries), loaded
+# from ctl_in at the same edge as the control register.
+set raddr_flops [get_cells -quiet u_control.select*]
+if {[llength $raddr_flops] != 32} {
+  fail "found [llength $raddr_flops] read select flops (u_control.select), expected 32"
 }
 set raddr_pins [get_pins -of_objects $raddr_flops -filter "name == CLK"]
 set store_pins [get_pins -of_objects [get_cells u_regfile.g_col*store_q*] -filter "name == CLK"]
