@@ -16,7 +16,7 @@ DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*
 ORFS_ARGS := NUM_CORES=$(NUM_CORES) PROJECT_DIR=$(PROJECT) DONT_USE_CELLS='$(DONT_USE)'
 
 .PHONY: tile tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route \
-        tile-eco tile-final tile-abstract tile-report tile-check tile-early tile-image
+        tile-eco tile-eco-vt tile-final tile-abstract tile-report tile-check tile-early tile-image
 
 # TILE
 TILE_CONFIG  := flow/acq_tile/config.mk
@@ -72,13 +72,24 @@ tile-route: tile-grt
 # repair, incremental global and detailed route. It writes 5_route.odb.
 tile-eco: tile-route
 	$(STAGE) --stamp $(TILE_STAMPS)/eco --after $(TILE_STAMPS)/route \
-	  --result $(TILE_RESULTS)/5_route.odb --inputs flow/common/eco.tcl \
+	  --result $(TILE_RESULTS)/5_4_eco.odb --inputs flow/common/eco.tcl \
 	  --config $(TILE_CONFIG) --sections ECO \
-	  --run "rm -f $(TILE_RESULTS)/5_route.odb && $(TILE_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/common/eco.tcl \
+	  --run "rm -f $(TILE_RESULTS)/5_4_eco.odb && $(TILE_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/common/eco.tcl \
 	    RUN_LOG_NAME_STEM=5_4_eco && grep -q '^ECO DONE' $(TILE_BUILD)/logs/asap7/acq_tile/base/5_4_eco.log"
 
-tile-final: tile-eco
-	$(STAGE) --stamp $(TILE_STAMPS)/final --after $(TILE_STAMPS)/eco \
+# Vt swaps on the ECO's routed database (flow/common/eco_vt.tcl). It writes 5_route.odb.
+tile-eco-vt: tile-eco
+	$(STAGE) --stamp $(TILE_STAMPS)/eco_vt --after $(TILE_STAMPS)/eco \
+	  --result $(TILE_RESULTS)/5_route.odb --inputs flow/common/eco_vt.tcl \
+	  --config $(TILE_CONFIG) --sections ECO \
+	  --run "rm -f $(TILE_RESULTS)/5_route.odb \
+	    && $(TILE_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/common/eco_vt.tcl RUN_LOG_NAME_STEM=5_5_eco_vt_choose ECO_VT_STEP=choose \
+	    && grep -q '^ECO VT CHOSEN' $(TILE_BUILD)/logs/asap7/acq_tile/base/5_5_eco_vt_choose.log \
+	    && $(TILE_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/common/eco_vt.tcl RUN_LOG_NAME_STEM=5_5_eco_vt ECO_VT_STEP=apply \
+	    && grep -q '^ECO VT DONE' $(TILE_BUILD)/logs/asap7/acq_tile/base/5_5_eco_vt.log"
+
+tile-final: tile-eco-vt
+	$(STAGE) --stamp $(TILE_STAMPS)/final --after $(TILE_STAMPS)/eco_vt \
 	  --result $(TILE_RESULTS)/6_final.gds \
 	  --run "$(TILE_ORFS) do-finish do-gds"
 

@@ -629,3 +629,16 @@ of 4,208 cycles, already 96,784. The testbench measures
 it from the cycle in which START is accepted to the cycle in which the last
 result beat is accepted, with the snapshot full and the keystream slot
 loaded, and prints ``FIGURE search_cycles N``.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit c239c32 for both levels. The tile's RTL last
+changed in commit a66ff15 (the select flops written as generate loops, with
+the same function as commit f8b3434), and the top's in commit c239c32 (the
+bank selects the I or Q half of the read window). From here on an RTL
+change needs a reason from a report, a review finding or a failing test,
+given in its commit message and in the record of the run that carries it.
+Where a change is made as an ECO, the frozen RTL and scripts stay as they
+are and the change is a patch applied to a copy, with its own sign-off
+configuration.

@@ -28,3 +28,8 @@ torino_acq_02,top,place,-104.3,-422.2,-15.0,,,6440,tile views 108.0 x 68.04 um; 
 torino_acq_02,top,cts,-103.1,-1580.8,4.9,,,7638,11983 hold buffers; SRAM clock pins off target; AXI match fails at FF
 torino_acq_03,top,cts,-103.3,-1141.2,9.9,,,7076,macro clock buffers at the pins; AXI match after them with SLVT buffers; scan order by clock net; 4364 hold buffers
 torino_acq_04,top,grt,-105.6,-927.8,-49.5,0,,7388,win_data crosses the die twice (-84.1 ps); spine clock slew 438 ps; detailed route stopped
+acq_tile_11,tile,signoff,-4.5,-12.0,8.9,0,12085,3485,first ECO stage; fresh reroute; router patches lost by writing after extraction
+acq_tile_12,tile,eco,-4.3,-21.9,9.2,0,,,ECO with 30 ps margin and patches kept; flow extraction only
+acq_tile_13,tile,signoff,3.6,0.0,5.6,0,0,3491,Vt swap step after the ECO; SIGNOFF PASS
+torino_acq_05,top,grt,-105.9,,-43.0,0,,,trial on acq_tile_10 views; tiles 1 and 6 153 ps late; hold repair stalled
+torino_acq_06,top,grt,-106.4,-414.0,8.9,0,,,trial; clock nets on M5-M7; 256 hold buffers; only ready ports miss
