@@ -33,3 +33,7 @@ acq_tile_12,tile,eco,-4.3,-21.9,9.2,0,,,ECO with 30 ps margin and patches kept; 
 acq_tile_13,tile,signoff,3.6,0.0,5.6,0,0,3491,Vt swap step after the ECO; SIGNOFF PASS
 torino_acq_05,top,grt,-105.9,,-43.0,0,,,trial on acq_tile_10 views; tiles 1 and 6 153 ps late; hold repair stalled
 torino_acq_06,top,grt,-106.4,-414.0,8.9,0,,,trial; clock nets on M5-M7; 256 hold buffers; only ready ports miss
+torino_acq_07,top,cts,-104.2,-651.1,-5.5,,,,acq_tile_11 views; 4323 hold buffers; tiles 0 2 3 up to 119 ps late
+torino_acq_07,top,grt,-109.9,-455.0,1.4,0,,,5 setup endpoints (4 ready outputs); 261 hold buffers
+torino_acq_07,top,eco,-103.6,-390.3,-5.7,0,0,,ECO with full reroute; 100 hold buffers; 2 Vt swaps; 20 nets renamed
+torino_acq_07,top,signoff,-103.6,,,0,,,OPEN/FAIL: ready outputs; keystream inputs -22.7 ps; port skew 136 ps; slew; constant outputs and scan crossings unlisted

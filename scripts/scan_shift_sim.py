@@ -424,11 +424,12 @@ def measured(samples, chain, count):
     return None
 
 
-def netlist_of(path, work):
+def netlist_of(path, work, tag):
     if not path.endswith(".odb"):
         return path
-    netlist = work / (Path(path).stem + ".v")
-    script = work / "write_netlist.tcl"
+    # The tag keeps a block's netlist apart from the top's when both come from a 6_final.odb.
+    netlist = work / f"{tag}_{Path(path).stem}.v"
+    script = work / f"write_{tag}_netlist.tcl"
     script.write_text(f"read_db {path}\nwrite_verilog {netlist}\n")
     try:
         written = subprocess.run(["openroad", "-no_splash", "-threads", "4", "-exit", str(script)],
@@ -451,8 +452,8 @@ def main():
 
     work = Path(args.work or f"build/checks/scan_{args.level}")
     work.mkdir(parents=True, exist_ok=True)
-    args.block = [netlist_of(path, work) for path in args.block]
-    args.netlist = netlist_of(args.netlist, work)
+    args.block = [netlist_of(path, work, f"block{index}") for index, path in enumerate(args.block)]
+    args.netlist = netlist_of(args.netlist, work, args.level)
     netlists = [*args.block, args.netlist]
     by_file = {path: read_netlists([path]) for path in netlists}
     modules = {name: module for found in by_file.values() for name, module in found.items()}

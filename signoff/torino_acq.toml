@@ -41,3 +41,14 @@ hold = { scan_en = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "The flow turns the top's flops into scan flops at the floorplan and stitches its own chains after global placement, in place of the constant that the RTL drives on their scan_out ports."
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["g_tile[*].u_tile.scan_in"]
+reason = "Scan data into the tiles' chains. In functional mode scan_en is held at 0, so every scan flop of a tile takes D and never samples scan_in; shift mode times these ports on core_clk."
+
+[[allow]]
+what = "constant_output"
+names = ["res_tdata[51]", "res_tdata[52]", "res_tdata[53]", "res_tdata[54]", "res_tdata[55]", "res_tdata[56]", "res_tdata[57]", "res_tdata[58]", "res_tdata[59]", "res_tdata[60]", "res_tdata[61]", "res_tdata[62]", "res_tdata[63]", "s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "Bits 63:51 of a result beat are 0 by the specification, and the slave answers only OKAY or SLVERR, whose low response bit is 0."
