@@ -122,3 +122,4 @@ include flow/torino_acq/rules.mk
 include scripts/checks.mk
 include scripts/selftest.mk
 include scripts/ci.mk
+include scripts/handoff.mk

@@ -168,3 +168,90 @@ two-cycle accumulator slot, the chain, accumulator and power widths, the
 chips per search, the floorplan's fit and pin counts, the search time at 64
 taps, the register-file read and chain-hop timing estimates, and the IR
 split between the levels.
+
+Changes after the first full pass
+---------------------------------
+
+The plan's changes after the first full pass (80 taps, the larger outlines
+and registered handshake outputs) were reviewed in the same way. E0 is the
+first core edge that samples a reset low. Row A1 comes from the timing of
+the first routed top rather than from the reading. Its fix replaces the fix
+of row 6, and the fix of row A4 replaces the in-flight rule of row 16.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - A ready output cleared by a gate from its port reset makes a path from
+       ``axi_rst_n`` (890 ps of external delay) to ``s_axil_awready`` (890 ps)
+       in a period of 1,778 ps. The keystream pair (355 ps on ``core_rst_n``,
+       480 ps on ``ks_ready``) leaves 27 ps for the gate. The placed top
+       misses by 104 ps.
+     - high
+     - Each port reset is registered once at its pin and the logic is reset
+       from that copy. Every handshake output is a flip-flop whose next
+       state the raw port reset clears. No path runs from an input port to
+       an output port.
+     - Top bench: a transfer at E0 taken and then cleared, none while the
+       logic is held, an access in the first cycle after each reset. Top
+       setup slack on the handshake outputs.
+   * - A2
+     - The last beat of packet P, with ``ks_last``, is taken at E0. A rule
+       that drops beats up to the next ``ks_last`` then throws away all of
+       P + 1, so the packet that the next search uses depends on the cycle
+       of the reset.
+     - high
+     - Already fixed by ``ks_first``: after any core reset the feeder drops
+       beats until one carries ``ks_first``. A packet cut by the reset is
+       lost with the slots, and the source sends again from a packet start.
+     - Top bench: core reset first sampled on each of the last four and
+       first four beats of a packet and between packets, then a search that
+       matches the model.
+   * - A3
+     - Core reset alone: an accumulator read taken at E0 reaches the core
+       at E0 + 1 and is cleared by the registered reset, so
+       ``s_axil_rvalid`` never rises. A START written during the core reset
+       is answered OKAY and dropped without a flag.
+     - high
+     - The registered core reset reaches the slave as a timed path. While
+       the slave sees it, window reads get SLVERR, a waiting window read
+       ends with SLVERR, and every strobe is refused and flagged
+       (``START_ERR`` or ``STROBE_ERR``).
+     - Top bench: core reset first sampled in each core cycle of a window
+       read and of a START, ABORT, KS_CLEAR and ARM write.
+   * - A4
+     - AXI reset alone after the core has taken a window read: the stale
+       word arrives after the reset, and the restarted master's next read is
+       answered with it, OKAY.
+     - medium
+     - Each window read carries a tag bit that the core returns with its
+       word, and the slave takes only the word with its own tag. The core
+       finishes a taken read and clears its in-flight state when the word
+       is registered. The tag is kept through an AXI reset.
+     - Top bench: AXI reset in each AXI cycle of a window read, then a read
+       at the first edge after the reset that must return its own word.
+   * - A5
+     - A done event raised at E0 is cleared by the registered reset after
+       one core cycle, so ``irq`` rises or not with the clock phase.
+     - medium
+     - The core event registers follow the handshake rule. The raw core
+       reset clears their next state, so no event is raised at E0, and an
+       event raised before E0 keeps its two core cycles.
+     - Top bench: last result beat accepted at E0 on an aligned and on a
+       middle core edge, with ``irq`` and ``STATUS`` as specified in both.
+   * - A6
+     - (Found by the top bench's run ``reset_edges``, not by the reading.) A
+       window read whose address is taken at R or one AXI cycle before it
+       was judged an AXI cycle later, when the core was free again, and was
+       answered OKAY with a word where the specification asks for SLVERR.
+     - low
+     - The slave records at the address edge whether it sees the core in
+       reset, and such a read gets SLVERR and data 0.
+     - Top bench: window read moved across a core reset one core cycle a
+       step (``reset_edges``).

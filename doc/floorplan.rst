@@ -10,26 +10,28 @@ the south-east.
 Top
 ---
 
-The die is 495 x 330 um (1.5:1) and routes M1 to M7. All coordinates below
-are in um from the south-west corner of the die.
+The die is 524.88 x 349.92 um (1.5:1) and routes M1 to M7. All coordinates
+below are in um from the south-west corner of the die, for the 80-tap tile.
 
-=========================  ==========================  ==================================
-Region                     Box (x, y)                  Contents
-=========================  ==========================  ==================================
-West strip                 0 to 60, 0 to 330           snapshot SRAMs (MY, pins east) at
-                                                       y 150 to 320 beside the loader;
-                                                       AXI slave, registers and the
-                                                       core-side crossing registers north
-                                                       of them; keystream SRAMs (MY) at
-                                                       y 8 to 94 beside the feeder
-Tile array                 65 to 264, 8 to 316         2 columns x 4 rows, 12 um channels
-Accumulator bank           271 to 493, 4 to 171        four SRAM pairs for bins {0,4},
-                                                       {1,5}, {2,6}, {3,7}
-Result stream logic        above the bank              pins on the east edge, y 180 to 280
-Keep-out                   450 to 495, 285 to 330      nothing: no cells, macros, signal
-                                                       or clock wires, no pins on its
-                                                       edges
-=========================  ==========================  ==================================
+=====================  ==================================  ================================
+Region                 Box (x, y)                          Contents
+=====================  ==================================  ================================
+West strip             0 to 60, 0 to 349.92                snapshot SRAMs (MY, pins east)
+                                                           at y 150 to 320 beside the
+                                                           loader; AXI slave, registers
+                                                           and the core-side crossing
+                                                           registers north of them;
+                                                           keystream SRAMs (MY) at y 8 to
+                                                           94 beside the feeder
+Tile array             64.03 to 293.21, 8.02 to 316.10     2 columns x 4 rows
+Accumulator bank       300.21 to 522.21, 4.03 to 170.63    four SRAM pairs for bins
+                                                           {0,4}, {1,5}, {2,6}, {3,7}
+Result stream logic    above the bank                      pins on the east edge, y 180
+                                                           to 280
+Keep-out               479.88 to 524.88, 304.92 to 349.92  nothing: no cells, macros,
+                                                           signal or clock wires, no pins
+                                                           on its edges
+=====================  ==================================  ================================
 
 Tile rows and orientation:
 
@@ -54,18 +56,70 @@ pin edges face the channel, which holds the pair's read-modify-write adders,
 squarers and peak registers. Tree j's sums feed pair j only. Every SRAM input
 has room for about five hold buffers near its pins.
 
+Die size
+~~~~~~~~
+
+The floorplan generator reads the tile's outline and pin positions from its
+abstract and builds the die from the west edge to the east edge. Every part
+keeps the size and the gap that the plan gives it, and only the array grows
+with the tile.
+
+============================================  ===============================  =======
+Part                                          Width                            um
+============================================  ===============================  =======
+West strip                                    SRAMs of 16.72 and logic         60.000
+Gap to the array                              to the first track position      4.032
+Tile array                                    2 x 108.594 + 11.982 + 0.006     229.176
+Gap to the bank, for the bank's input stage                                    7.000
+Accumulator bank                              4 x (2 x 20.33 + 14) + 3 x 1.12  222.000
+East margin                                                                    2.000
+Sum                                                                            524.208
+============================================  ===============================  =======
+
+The height that the die needs is set by the array (8.016 +
+4 x 68.04 + 3 x 11.976 = 316.104) and by the snapshot SRAMs, which end at
+320.016, plus 6 um, so 326 um. At 1.5:1 that would need a width of 489 um,
+less than the row above, so the width sets the die. The width is rounded up
+to a multiple of 0.81 um, so that both sides of a 1.5:1 die hold whole sites
+(0.054 um) and rows (0.27 um), which gives 524.88 x 349.92 um. The extra
+0.67 um stays east of the bank.
+
+The keep-out is the 45 um square in the north-east corner, x 479.88 to
+524.88 and y 304.92 to 349.92. It clears the bank, which ends at y 170.63,
+by 134 um, the result pins, which end at y 280, by 25 um, and the array,
+which ends at x 293.21, by 187 um. The room north of the array (y 316 to
+350) and between the bank and the keep-out is left to the top's own logic.
+
+Channels and pin tracks
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The macro placer moves a block until its pins lie on the top's M4 and M5
+tracks, both 0.048 um apart. If the tiles were placed at a nominal 12 um
+pitch, that shift would widen some channels past 12 um. On the placed
+database of ``torino_acq_07`` they measure 12.012 um between the columns and
+12.024 um between rows 0 and 1 and rows 2 and 3. The generator therefore
+puts every tile origin on a position where the pins already lie on tracks,
+rounded towards the channel. The channels are then 11.982 um between the
+columns and 11.976 um between the rows. A west-flowing row starts 0.006 um
+east of an east-flowing one, because the tile's width is not a whole number
+of track pitches.
+
+The generator stops with an error when a channel would exceed 12 um, when
+the keep-out would reach the array, or when the bank or the keep-out would
+cover the east edge's stretch for the result pins.
+
 Tile
 ----
 
-The first plan assumed a tile of 96 x 68 um, which holds 3,500 um2 of cells
-at 54%. At 68 taps, with decoded read selects, the synthesized tile needs a
-core of 91.48 x 65.88 um for 54%, so the tile is 93.74 x 68.04 um and the
-array's pitch is 105.74 x 80.04 um. The array keeps its east edge at x 264
-and grows west as the tile grows; at this size it starts at x 64.5 and
-leaves a west strip of 60.5 um. The snapshot and keystream SRAMs (16.7 um
-wide) keep about 43 um of logic beside them. The floorplan generator reads
-the tile's size from its abstract and stops when the strip would fall under
-30 um.
+At 80 taps the synthesized tile needs a core of 106.434 x 65.880 um for 54%
+of its cell area, with scan flops counted at their own size. A ring of four
+rows (1.08 um) on every side makes it 108.594 x 68.040 um, and the array's
+pitch is 120.576 x 80.016 um. The tile's height is the same as at 68 taps,
+because the height is fixed at 68 um for four rows in the array.
+
+Until the tile flow has written its own views, the top is built against a
+planning abstract of the same outline, whose pins sit on the sides that the
+tile's pin script uses.
 
 Inside a tile the TAPS / 4 sample columns run west to east. Each column
 holds its register-file bits, read selects, tree input registers and

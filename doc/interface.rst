@@ -62,8 +62,15 @@ Handshakes
 Every stream port transfers a beat at a rising edge at which valid and ready
 are both 1. The engine never lowers ``res_tvalid`` nor changes ``res_tdata``
 or ``res_tlast`` before the beat is accepted, except in a core reset. The
-sources may change their beats at will while ready is 0. Ready outputs do
-not depend on the valid inputs in the same cycle.
+sources may change their beats at will while ready is 0. Every handshake
+output (each ready, ``res_tvalid``, ``s_axil_bvalid`` and ``s_axil_rvalid``)
+comes from a flip-flop, so none depends on an input in the same cycle.
+
+A reset clears every handshake output from the first edge after the one that
+first samples the reset low, up to and including the first edge that samples
+it high. A transfer at the first edge that samples the reset low still
+completes, and the reset then clears it. The edge-by-edge timing is in the
+specification, section "Resets".
 
 The AXI4-Lite slave handles one transaction at a time. A write needs both
 its address and its data. When a read and a write are presented together,
@@ -120,9 +127,13 @@ Bit    Name             Access  Meaning
 6      ``KS_ERR``       W1C     a keystream packet was bad or a beat dropped
 7      ``SEARCH_ERR``   W1C     a search ended on a bad packet, no results
 10:8   ``KS_SLOTS``     R       slots that hold a complete packet waiting
+11     ``STROBE_ERR``   W1C     an ABORT, KS_CLEAR or ARM was refused because
+                                the core was in reset
 =====  ===============  ======  ==============================================
 
-The read-only bits are copies of core state and lag it by a few cycles.
+The read-only bits are copies of core state and lag it by a few cycles,
+except ``CORE_RST``, which is the core's registered reset itself and reads 1
+from the first AXI edge after the core reset is first sampled.
 ``irq`` is high while any sticky flag is set whose ``IRQ_EN`` bit is set.
 A sticky flag that is set in the same AXI cycle as a write of 1 to it stays
 set.
@@ -143,7 +154,9 @@ Case                                             Outcome
 ===============================================  ===========================================
 START while a search is armed or running         refused, ``START_ERR`` set, the search
                                                  goes on
-START while the core is in reset                 refused, ``START_ERR`` set
+START while the core is in reset                 refused, ``START_ERR`` set, answered OKAY
+ABORT, KS_CLEAR or ARM while the core is in      refused, ``STROBE_ERR`` set, answered OKAY
+reset
 START with ``SNAP_BASE`` above 512 - N / 32      refused, ``START_ERR`` set
 START and ABORT in one write                     abort first, then a new search is armed
 ABORT while idle                                 no effect
@@ -167,13 +180,23 @@ Keystream fill write meets a feeder read         the read goes first, the write 
 Keystream beat with no free slot                 not accepted (``ks_ready`` is 0)
 Results of a search meet the previous results    the later search waits before its last
                                                  window until the buffer is empty
-Core reset during an accumulator read            SLVERR
-Accumulator read while the core is in reset      SLVERR
-AXI reset during an accumulator read             the core cancels the read
+Core reset during an accumulator read            SLVERR, data 0
+Accumulator read while the core is in reset      SLVERR, data 0
+AXI reset during an accumulator read             the core finishes the read, and its word is
+                                                 ignored by every later read
+Accumulator read while the core finishes a read  the new read waits and is answered with its
+cut by an AXI reset                              own word
+Strobe issued just before a core reset           cleared by the reset, no search armed and no
+                                                 flag set
+Handshake at the first edge of a reset           completed, then cleared by the reset
+Last result beat accepted at the first edge of   the packet ends for the sink, ``DONE`` is not
+a core reset                                     set
 Core reset during a stream packet                the packet is dropped at once; the sink is
                                                  reset with the same signal
-Core reset during a keystream packet             the feeder drops beats up to the next beat
-                                                 with ``ks_first``
+Core reset during a keystream packet             the packet is lost, even if its only accepted
+                                                 beat was taken at the first edge of the
+                                                 reset, and the feeder drops beats up to the
+                                                 next beat with ``ks_first``
 AXI reset while a search is armed or running     the search goes on with its copied settings
 Write of 1 to a sticky flag as it is set again   the flag stays set
 ===============================================  ===========================================

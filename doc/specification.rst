@@ -457,8 +457,8 @@ begins once all of the following hold:
 A late keystream or snapshot therefore delays the search and loses nothing.
 A search consumes its slot when it begins, even if it is aborted later.
 START is refused and ``STATUS.START_ERR`` is set when a search is already
-armed or running, when ``SNAP_BASE`` is above 512 - N / 32, or when the core
-is in reset.
+armed or running, when ``SNAP_BASE`` is above 512 - N / 32, or when the
+slave sees the core in reset (see `Resets`_).
 
 A search whose slot holds a packet of the wrong length consumes the slot,
 ends at once with no results and sets ``STATUS.SEARCH_ERR``.
@@ -507,6 +507,8 @@ when its search ends or is aborted.
   while it waits do not set ``KS_ERR``. KS_CLEAR also
   empties every slot that waits for a search. It does not touch the slot of
   a running search.
+- A packet cut by a core reset is lost with the slots, including one whose
+  only accepted beat was taken at the first edge of the reset.
 
 A fill write that meets a feeder read of the same SRAM waits in one holding
 word, and the port drops ready while that word is full.
@@ -524,7 +526,9 @@ The host can read every accumulator word through the read window while the
 engine is idle, that is while no search is armed or running and the core is
 not in reset. The read returns OKAY and the I or Q sum, sign-extended to 32
 bits. Otherwise it returns SLVERR and data 0. A search does not begin while
-such a read is in flight.
+such a read is in flight. The core answers one window read at a time, and a
+read that arrives while it finishes an earlier one waits for it. The tag that
+pairs a read with its word is described under `Resets`_.
 
 Clocks, resets and modes
 ------------------------
@@ -546,10 +550,12 @@ One AXI cycle spans two core cycles, so two rules apply.
 
 - The core takes each AXI strobe (START, ABORT, KS_CLEAR, ARM) on its rising
   edge, as one core pulse. Its edge register follows the strobe during core
-  reset, so a strobe already high when the reset ends is not taken.
+  reset, so a strobe already high when the reset ends is not taken. The slave
+  issues no strobe while it sees the core in reset.
 - The core holds each event for the AXI domain (done, start refused,
-  keystream error, search error) for two core cycles, so exactly one AXI edge
-  samples it.
+  keystream error, search error, window word) for two core cycles, so exactly
+  one AXI edge samples it. A core reset never shortens an event that has been
+  raised.
 
 The two clock trees form one latency group. The AXI tree is built to match
 the core tree's latency at the crossing registers, within 30 ps at SS and at
@@ -561,40 +567,120 @@ Resets
 ~~~~~~
 
 ``core_rst_n`` and ``axi_rst_n`` are active low and synchronous to their
-clocks at the port. Each is registered once at its port. The core reset is
-then fanned out to the tiles and the top's units.
+clocks at the port. Each is registered once, by a flip-flop next to its pin,
+and every unit behind the port is reset from that registered copy. The top's
+own core logic and the eight tiles take the same copy, so there is no second
+fan-out register. The spines that carry the reset to the tiles start in the
+west strip beside the port, and a second register there would only add a
+cycle.
 
-========================  =============  =====================================
-Reset                     Minimum        Clears
-========================  =============  =====================================
-``core_rst_n``            8 core cycles  search, snapshot fill state, slots,
-                                         peak state, result buffer and stream,
-                                         accumulator read in flight
-``axi_rst_n``             4 AXI cycles   registers, slave, sticky flags,
-                                         interrupt, strobes
-========================  =============  =====================================
+We count core edges from E0, the first core edge that samples ``core_rst_n``
+low, to R, the first edge that samples it high again. The reset is
+L = R - E0 core cycles long. AXI edges are counted in the same way for
+``axi_rst_n``.
 
-The minimum covers the port register, the fan-out register and one AXI
-cycle in which the other domain sees the reset state.
+============  ==============================================================
+Edge          Core reset
+============  ==============================================================
+E0            The port register samples the reset. The logic behind the port
+              is not yet held and completes whatever transfer it sees at this
+              edge. Every handshake register takes 0 as its next state, and
+              no core event is raised.
+E0 + 1 to R   The logic is held in its reset state. Every handshake output is
+              0, so no transfer completes. A transfer completed at E0 is
+              cleared at E0 + 1 with the rest of the state.
+R + 1         The logic runs. A ready output can be 1 at this edge, so a beat
+              can be accepted in the first cycle after the reset.
+============  ==============================================================
+
+The AXI reset follows the same table with AXI edges. The latency from a port
+reset to the logic behind it is therefore one cycle of its clock, both when
+it is asserted and when it is released.
+
+The handshake outputs are:
+
+==========  ====================================================================
+Reset       Handshake outputs cleared from the raw port reset
+==========  ====================================================================
+core        ``cap_ready``, ``ks_ready``, ``res_tvalid``
+AXI         ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``,
+            ``s_axil_bvalid``, ``s_axil_rvalid``
+==========  ====================================================================
+
+Each of them is a flip-flop whose next state is 0 while its raw port reset
+is low. No path runs from an input port to an output port inside the block.
+A response or a result beat that is pending at E0 is dropped without a
+handshake, which is why the AXI master and the result sink must be reset with
+the same signals as the block.
+
+The core events (search done, START refused, keystream error, search error)
+follow the same rule. The raw core reset clears the next state of their
+registers, so no event is raised at E0. An event raised before E0 is still
+held for its two core cycles, because the registered copy clears it only from
+E0 + 1. A last result beat accepted at E0 completes the packet for the sink
+but sets no ``DONE``, whichever AXI phase E0 falls in.
+
+The registered core reset reaches the AXI domain as an ordinary timed path.
+The slave therefore sees the core in reset at every AXI edge from E0 + 1 to R,
+and at least one AXI edge falls in that range. While it sees the core in
+reset:
+
+- a read of the accumulator window returns SLVERR and data 0, and a window
+  read that is still waiting for its word ends with SLVERR. A window read is
+  judged at the edge at which its address is taken, so a read whose address
+  is taken at R returns SLVERR although the core is free one AXI cycle later;
+- every strobe (START, ABORT, KS_CLEAR and ARM) is refused. A refused START
+  sets ``STATUS.START_ERR`` and a refused ABORT, KS_CLEAR or ARM sets
+  ``STATUS.STROBE_ERR``. The write itself is answered OKAY;
+- ``STATUS.CORE_RST`` reads 1.
+
+A strobe that the slave issued at an AXI edge up to E0 reaches a core that is
+about to be held, and the reset clears its effect with the rest of the core
+state. After the reset no search is armed and no flag is set for it.
+
+Each window read carries a tag bit, which the slave inverts for every new
+window read and the core returns with the word. The slave takes only a word
+whose tag matches its own request. The core finishes a read that it has taken
+even when the request is withdrawn by an AXI reset, and its in-flight state
+clears when the word is registered. The stale word then carries the old tag
+and is ignored, so it is never returned for a later read. The tag is cleared
+while the slave sees the core in reset and is kept through an AXI reset.
+
+================  ==============  ==========================================
+Reset             Minimum         Clears
+================  ==============  ==========================================
+``core_rst_n``    9 core cycles   search, snapshot fill state, slots,
+                                  keystream packet framing, peak state,
+                                  result buffer and stream, accumulator read
+                                  in flight, events
+``axi_rst_n``     5 AXI cycles    registers, slave, sticky flags, interrupt,
+                                  strobes
+================  ==============  ==========================================
+
+Each minimum is one cycle for the port register and the hold time that the
+rest of the design needs: eight core cycles, in which the slave sees the core
+in reset at four AXI edges, and four AXI cycles. The design itself needs two
+cycles of each clock, one to register the reset and one in which the held
+state is settled before the handshake registers restart from it.
 
 A core reset alone ends any search, empties the snapshot buffer and the
 slots, and drops the result buffer and any packet on the stream. The
-registers keep their values, and ``STATUS.CORE_RST`` shows the core in
-reset. A pending or new accumulator read returns SLVERR. After the reset
-the feeder waits for ``ks_first``, and the snapshot fills from word 0.
+registers keep their values. After the reset the snapshot fills from word 0,
+and the feeder drops keystream beats until one carries ``ks_first`` and takes
+that packet in full. A keystream packet cut by the reset is lost with the
+slots, even one whose only accepted beat was taken at E0, and the source must
+send again from a packet start. Beats dropped in this way do not set
+``KS_ERR``.
 
 An AXI reset alone returns the registers, the slave, the sticky flags and
 ``irq`` to their reset values. An armed or running search goes on with the
-settings it copied. An accumulator read in flight in the core is cancelled,
-so no later search waits for it. Events that the core raises while the AXI
+settings it copied. A window read that the core has taken is finished in the
+core and its word is ignored. Events that the core raises while the AXI
 domain is in reset are lost.
 
-No port accepts a transfer while the logic behind it is in reset. Each ready
-output (``cap_ready``, ``ks_ready``, ``s_axil_awready``, ``s_axil_wready``,
-``s_axil_arready``) is cleared from its port reset directly, not from the
-registered copy. It is therefore 0 at every edge at which the logic behind
-it is held, including the first edge after the port reset rises, at which
-the registered copy still holds the logic.
+The two resets may be applied alone or together, in any order. At power-up
+both must be asserted together, so that the window tag starts from a known
+value.
 
 The result sink is reset with ``core_rst_n``, and the AXI master with
 ``axi_rst_n``.
@@ -639,6 +725,8 @@ the same function as commit f8b3434), and the top's in commit c239c32 (the
 bank selects the I or Q half of the read window). From here on an RTL
 change needs a reason from a report, a review finding or a failing test,
 given in its commit message and in the record of the run that carries it.
+The reset and handshake rework of the top, design review row A1, is such a
+change. It leaves the tile's RTL as it is.
 Where a change is made as an ECO, the frozen RTL and scripts stay as they
 are and the change is a patch applied to a copy, with its own sign-off
 configuration.

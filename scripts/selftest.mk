@@ -148,7 +148,7 @@ bad-input-flat_timing: | $(SELFTEST)
 bad-input-four_state_sim: | $(SELFTEST)
 	@rm -rf $(SELFTEST)/four_state; mkdir -p $(SELFTEST)/four_state; \
 	cp -r rtl $(SELFTEST)/four_state/rtl; ln -sfn $(PROJECT)/tb $(SELFTEST)/four_state/tb; \
-	sed -i '/if (!rst_n) begin/,/end else begin/{/res_tvalid *<= *1.b0;/d}' $(SELFTEST)/four_state/rtl/acq_result_stream.sv; \
+	sed -i '/if (!port_rst_n) begin/,/end else/{/res_tvalid *<= *1.b0;/d}' $(SELFTEST)/four_state/rtl/acq_result_stream.sv; \
 	if cmp -s rtl/acq_result_stream.sv $(SELFTEST)/four_state/rtl/acq_result_stream.sv; then \
 	  echo "BAD INPUT four_state_sim: NOT BUILT, no reset of res_tvalid in rtl/acq_result_stream.sv"; exit 1; \
 	fi; \

@@ -13,6 +13,9 @@ M4_PITCH = 0.048
 M5_PITCH = 0.048
 M4_OFFSET = 0.012
 M5_OFFSET = 0.012
+SITE_WIDTH = 0.054
+ROW_HEIGHT = 0.27
+TILE_RING = 2.16   # um, four rows on each side of the tile's core
 
 
 def read_package(path):
@@ -26,6 +29,14 @@ def read_package(path):
         except Exception as error:
             sys.exit(f"plan_abstract: cannot evaluate {name} = {expression}: {error}")
     return values
+
+
+def tile_outline(path):
+    match = re.search(r"DIE_AREA\s*=\s*([\d.]+)\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)", pathlib.Path(path).read_text())
+    if not match:
+        sys.exit(f"plan_abstract: {path} has no DIE_AREA")
+    x0, y0, x1, y1 = (float(value) for value in match.groups())
+    return x1 - x0, y1 - y0
 
 
 def tile_ports(package):
@@ -236,15 +247,23 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--package", required=True)
     parser.add_argument("--tile-sdc", required=True)
-    parser.add_argument("--width", type=float, default=96.0)
-    parser.add_argument("--height", type=float, default=68.0)
+    parser.add_argument("--tile-floorplan")
+    parser.add_argument("--width", type=float, default=108.594)   # um, 80 taps at 54% of the synthesized cell area
+    parser.add_argument("--height", type=float, default=68.04)
     parser.add_argument("--insertion-ps", type=float, default=0.0)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    # Outline on the 0.432 x 2.16 um grid, so that the pins stay on tracks in R0 and R180 alike.
-    width = round(args.width / 0.432) * 0.432
-    height = round(args.height / 2.16) * 2.16
+    # The tile flow's own floorplan, once it has run, sets the outline.
+    width, height = args.width, args.height
+    source = "the default outline"
+    if args.tile_floorplan and pathlib.Path(args.tile_floorplan).exists():
+        width, height = tile_outline(args.tile_floorplan)
+        source = args.tile_floorplan
+
+    # Outline on the tile's own grid, whole sites and rows inside the ring of four rows.
+    width = TILE_RING + round((width - TILE_RING) / SITE_WIDTH) * SITE_WIDTH
+    height = TILE_RING + round((height - TILE_RING) / ROW_HEIGHT) * ROW_HEIGHT
 
     package = read_package(args.package)
     buses, ports = tile_ports(package)
@@ -254,7 +273,7 @@ def main():
     write_lef(out / "acq_tile.lef", width, height, ports)
     for corner in ("slow", "typical", "fast"):
         write_liberty(out / f"acq_tile_{corner}.lib", corner, buses, budgets, args.insertion_ps, width * height)
-    print(f"plan_abstract: acq_tile {width:.3f} x {height:.3f} um, {len(ports)} pins, in {out}")
+    print(f"plan_abstract: acq_tile {width:.3f} x {height:.3f} um from {source}, {len(ports)} pins, in {out}")
 
 
 if __name__ == "__main__":
