@@ -35,32 +35,39 @@ the load bus and in the tile register file.
 Sizing
 ~~~~~~
 
-The sizing parameter is ``TAPS``, the number of taps in one tile. The plan
-started from 64. The first synthesis gave 24,071 cells for a tile of 64
-taps, and 68 taps come nearest the planned 26,000 cells, so ``TAPS`` is 68.
-A later change to the register-file read select (decoded selects) brought
-the tile down to 17,348 cells at 68 taps, so the choice is open again.
-The usable range is 60 to 80 in steps of 4, because below 60 a search no
-longer fits in 95,000 cycles (see `Search time`_). The following follow from
-it and are derived in the RTL package ``acq_pkg``:
+The sizing parameter is ``TAPS``, the number of taps in one tile. The usable
+range is 60 to 80 in steps of 4, because below 60 a search no longer fits in
+95,000 cycles (see `Search time`_). The plan started from 64 and a planned
+tile of 26,000 cells. The first synthesis gave 24,071 cells at 64 taps, so
+``TAPS`` was set to 68. Decoded register-file read selects then brought the
+tile down to 17,299 cells at 68 taps, and ``TAPS`` moved to 80, the top of
+the range and the value nearest the planned size.
+
+The planned sizes are now the measured ones. At 80 taps the tile
+synthesizes to 20,132 cells (3,406 um2 of cells, 4,710 flip-flops). The
+top's own logic synthesizes to 42,986 cells at 80 taps (43,641 at 68),
+mostly in the bank, the peak unit, the feeder and the loader, against the
+planned 15,000. Both levels hold 204,042 cells at synthesis. The following
+follow from
+``TAPS`` and are derived in the RTL package ``acq_pkg``:
 
 ========================  ==============================  ==============
-Quantity                  Formula                         TAPS = 68
+Quantity                  Formula                         TAPS = 80
 ========================  ==============================  ==============
-Window length             8 x TAPS samples                544
-Windows per search W      ceil(10,240 / (8 x TAPS))       19
-Samples per search N      8 x TAPS x W                    10,336
-Chips per search C        ceil((N + 2,047) / 2), rounded  6,208
+Window length             8 x TAPS samples                640
+Windows per search W      ceil(10,240 / (8 x TAPS))       16
+Samples per search N      8 x TAPS x W                    10,240
+Chips per search C        ceil((N + 2,047) / 2), rounded  6,144
                           up to a multiple of 64
-Keystream beats per       C / 32                          194
+Keystream beats per       C / 32                          192
 search
-Keystream words per       C / 64                          97
+Keystream words per       C / 64                          96
 search
-Largest ``SNAP_BASE``     512 - N / 32                    189
-Load columns per tile     TAPS / 4                        17
+Largest ``SNAP_BASE``     512 - N / 32                    192
+Load columns per tile     TAPS / 4                        20
 ``ld_col`` width          clog2(TAPS / 4)                 5
-``rl_data`` width         TAPS / 2                        34
-Tile scan chains          ceil(tile flip-flops / 1,024)   4
+``rl_data`` width         TAPS / 2                        40
+Tile scan chains          ceil(tile flip-flops / 1,024)   5
 ========================  ==============================  ==============
 
 Carrier wipe-off
@@ -120,9 +127,9 @@ w at code phase p meets half-chip
     h = 8 x TAPS x w + p + k
 
 The largest half-chip used is 8 x TAPS x (W - 1) + 2,047 + 8 x TAPS - 1 =
-12,382 at TAPS = 68, so 6,192 chips are used, and C rounds this up to whole
-64-bit words. The chips beyond the used ones are carried but never meet a
-tap.
+12,286 at TAPS = 80, so 6,144 chips are used, which is already a whole
+number of 64-bit words. At other values of ``TAPS`` the chips beyond the used
+ones are carried but never meet a tap.
 
 Correlation, accumulation and power
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -220,7 +227,7 @@ when word 511 is written, and the buffer is then full.
 
 Sample n of a search is sample 32 x ``SNAP_BASE`` + n of the buffer, so a
 search reads words ``SNAP_BASE`` to ``SNAP_BASE`` + N / 32 - 1.
-``SNAP_BASE`` may be at most 512 - N / 32 (189 at TAPS = 68).
+``SNAP_BASE`` may be at most 512 - N / 32 (192 at TAPS = 80).
 
 Wipe-off loader
 ~~~~~~~~~~~~~~~
@@ -256,8 +263,8 @@ searches in the same order. The feeder reads words for two purposes.
 
 - In the load phase of window w it reloads each tile. Tile t receives the
   TAPS / 2 chips that start at chip (8 x TAPS x w + TAPS x t) / 2, chip i of
-  them in bit i of ``rl_data``. At TAPS = 68 such a field starts at any even
-  bit of a word and can straddle two words.
+  them in bit i of ``rl_data``. At TAPS = 80 such a field starts at a bit that
+  is a multiple of 8 and can straddle two words.
 - In the compute phase it sends half-chips 8 x TAPS x (w + 1) + p (p = 0 to
   2,047) into tile 7 as the head stream, one for each replica step. The last
   step of a window takes a half-chip that no tap uses before the next
@@ -709,9 +716,10 @@ A search takes
 cycles, where G is the gap between windows for the pipeline to drain and D
 is the final drain of the sum chain, the accumulator and the peak unit into
 the result buffer. G is 8 cycles in the RTL and D a few tens. This gives
-about 80,600 cycles at TAPS = 68 (19 windows of 4,240 cycles) and 84,700 at
-TAPS = 64, against the limit of 95,000. At TAPS = 56 it would be 23 windows
-of 4,208 cycles, already 96,784. The testbench measures
+about 68,300 cycles at TAPS = 80 (16 windows of 4,264 cycles), 80,600 at
+TAPS = 68 and 84,700 at TAPS = 64, against the limit of 95,000. At TAPS = 56
+it would be 23 windows of 4,208 cycles, already 96,784. The top testbench's
+workload measured 68,262 cycles at TAPS = 80. The testbench measures
 it from the cycle in which START is accepted to the cycle in which the last
 result beat is accepted, with the snapshot full and the keystream slot
 loaded, and prints ``FIGURE search_cycles N``.
@@ -719,14 +727,14 @@ loaded, and prints ``FIGURE search_cycles N``.
 RTL freeze
 ----------
 
-The RTL is frozen at commit c239c32 for both levels. The tile's RTL last
-changed in commit a66ff15 (the select flops written as generate loops, with
-the same function as commit f8b3434), and the top's in commit c239c32 (the
-bank selects the I or Q half of the read window). From here on an RTL
-change needs a reason from a report, a review finding or a failing test,
-given in its commit message and in the record of the run that carries it.
-The reset and handshake rework of the top, design review row A1, is such a
-change. It leaves the tile's RTL as it is.
+The RTL is frozen at commit 3468658 for both levels. That commit set
+``TAPS`` to 80 and five scan chains a tile (design review, sizing at 80
+taps) and brought in the registered handshake outputs and the reset rework
+of the top (design review rows A1 to A6). The previous freeze was at commit
+c239c32. From here on an RTL change needs a reason from a report, a review
+finding or a failing test, given in its commit message and in the record of
+the run that carries it.
+
 Where a change is made as an ECO, the frozen RTL and scripts stay as they
 are and the change is a patch applied to a copy, with its own sign-off
 configuration.

@@ -1,39 +1,45 @@
-run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit_note
-acq_tile_01,tile,place,-26.5,-646.7,-0.4,,,3508,TAPS 64; chains by position; scan_en budget 550 ps
-acq_tile_01,tile,cts,-27.0,-518.4,9.9,,,3834,clock gate SE setup from scan_en; 2035 hold buffers
-acq_tile_02,tile,place,-85.5,-1100.0,-0.4,,,3504,chains by clock branch; scan_en 450 ps; hold margin 5 ps
-acq_tile_02,tile,cts,-0.1,-0.1,-22.6,,,3719,hold repair blocked on scan_en at SE pins
-acq_tile_03,tile,place,-650.1,-1291917.0,-0.4,,,3529,scan enable branch added after placement; buffered as a chain
-acq_tile_03,tile,cts,-63.8,-102254.7,5.1,,,3792,failed: chain of buffers on scan_en_flops
-acq_tile_04,tile,place,-470.1,-803095.6,-0.4,,,3512,branch buffer dont_touch through placement; still a chain
-acq_tile_04,tile,cts,-58.8,-34922.6,5.3,,,3763,failed: same cause
-acq_tile_05,tile,place,-89.4,-293.4,-0.4,,,3734,TAPS 68; inverter pair starts the branch
-acq_tile_05,tile,cts,0.0,0.0,5.1,,,3953,tree and repair clean; placement had no setup repair
-acq_tile_06,tile,place,0.8,0.0,-0.4,,,3734,setup repair on ideal clocks after placement
-acq_tile_06,tile,cts,-11.5,-11.5,4.9,,,3951,ctl_out register 17 ps after the mean
-acq_tile_07,tile,place,0.6,0.0,-0.4,,,3735,chain hop 130 ps on the launching side
-acq_tile_07,tile,cts,-0.6,-0.6,5.1,,,3955,
-acq_tile_07,tile,grt,0.3,0.0,5.4,0,,3956,no overflow; M2 47% M3 42%
-acq_tile_07,tile,route,-4.3,-14.6,0.7,0,0,3956,sign-off timing on extracted layout; ctl_out and rd_data miss
-acq_tile_08,tile,cts,10.1,0.0,5.1,,,3956,setup repaired with 10 ps margin
-acq_tile_08,tile,grt,5.5,0.0,5.4,0,,3958,
-acq_tile_08,tile,route,2.4,0.0,-0.1,0,0,3958,hold at FF misses by 0.14 ps on ctl_in[22]
-acq_tile_09,tile,cts,10.1,0.0,10.0,,,3968,hold repaired with 10 ps margin
-acq_tile_09,tile,grt,4.8,0.0,10.1,0,,3971,
-acq_tile_09,tile,route,-14.2,-49.7,4.7,0,0,3971,register-file read path misses; needs a replicated read address in the RTL
-acq_tile_10,tile,signoff,-4.8,-35.0,5.8,0,0,3485,decoded read selects; 17348 cells; scan_en to SE pins misses
-torino_acq_01,top,place,-150.7,-8132.4,,,,6385,planning abstract 95.9 x 67.0 um; reset-to-ready and row-turn budgets miss
-torino_acq_01,top,cts,-200.2,-56732.2,-45.9,,,,planning abstract; AXI match overshot by 117 ps; tiles on the macro tree
-torino_acq_02,top,place,-104.3,-422.2,-15.0,,,6440,tile views 108.0 x 68.04 um; only reset-to-ready ports and two sequencer flops miss
-torino_acq_02,top,cts,-103.1,-1580.8,4.9,,,7638,11983 hold buffers; SRAM clock pins off target; AXI match fails at FF
-torino_acq_03,top,cts,-103.3,-1141.2,9.9,,,7076,macro clock buffers at the pins; AXI match after them with SLVT buffers; scan order by clock net; 4364 hold buffers
-torino_acq_04,top,grt,-105.6,-927.8,-49.5,0,,7388,win_data crosses the die twice (-84.1 ps); spine clock slew 438 ps; detailed route stopped
-acq_tile_11,tile,signoff,-4.5,-12.0,8.9,0,12085,3485,first ECO stage; fresh reroute; router patches lost by writing after extraction
-acq_tile_12,tile,eco,-4.3,-21.9,9.2,0,,,ECO with 30 ps margin and patches kept; flow extraction only
-acq_tile_13,tile,signoff,3.6,0.0,5.6,0,0,3491,Vt swap step after the ECO; SIGNOFF PASS
-torino_acq_05,top,grt,-105.9,,-43.0,0,,,trial on acq_tile_10 views; tiles 1 and 6 153 ps late; hold repair stalled
-torino_acq_06,top,grt,-106.4,-414.0,8.9,0,,,trial; clock nets on M5-M7; 256 hold buffers; only ready ports miss
-torino_acq_07,top,cts,-104.2,-651.1,-5.5,,,,acq_tile_11 views; 4323 hold buffers; tiles 0 2 3 up to 119 ps late
-torino_acq_07,top,grt,-109.9,-455.0,1.4,0,,,5 setup endpoints (4 ready outputs); 261 hold buffers
-torino_acq_07,top,eco,-103.6,-390.3,-5.7,0,0,,ECO with full reroute; 100 hold buffers; 2 Vt swaps; 20 nets renamed
-torino_acq_07,top,signoff,-103.6,,,0,,,OPEN/FAIL: ready outputs; keystream inputs -22.7 ps; port skew 136 ps; slew; constant outputs and scan crossings unlisted
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,hold_buffers,commit_note
+acq_tile_01,tile,place,-26.5,-646.7,-0.4,,,3508,,TAPS 64; chains by position; scan_en budget 550 ps
+acq_tile_01,tile,cts,-27.0,-518.4,9.9,,,3834,,clock gate SE setup from scan_en; 2035 hold buffers
+acq_tile_02,tile,place,-85.5,-1100.0,-0.4,,,3504,,chains by clock branch; scan_en 450 ps; hold margin 5 ps
+acq_tile_02,tile,cts,-0.1,-0.1,-22.6,,,3719,,hold repair blocked on scan_en at SE pins
+acq_tile_03,tile,place,-650.1,-1291917.0,-0.4,,,3529,,scan enable branch added after placement; buffered as a chain
+acq_tile_03,tile,cts,-63.8,-102254.7,5.1,,,3792,,failed: chain of buffers on scan_en_flops
+acq_tile_04,tile,place,-470.1,-803095.6,-0.4,,,3512,,branch buffer dont_touch through placement; still a chain
+acq_tile_04,tile,cts,-58.8,-34922.6,5.3,,,3763,,failed: same cause
+acq_tile_05,tile,place,-89.4,-293.4,-0.4,,,3734,,TAPS 68; inverter pair starts the branch
+acq_tile_05,tile,cts,0.0,0.0,5.1,,,3953,,tree and repair clean; placement had no setup repair
+acq_tile_06,tile,place,0.8,0.0,-0.4,,,3734,,setup repair on ideal clocks after placement
+acq_tile_06,tile,cts,-11.5,-11.5,4.9,,,3951,,ctl_out register 17 ps after the mean
+acq_tile_07,tile,place,0.6,0.0,-0.4,,,3735,,chain hop 130 ps on the launching side
+acq_tile_07,tile,cts,-0.6,-0.6,5.1,,,3955,,
+acq_tile_07,tile,grt,0.3,0.0,5.4,0,,3956,,no overflow; M2 47% M3 42%
+acq_tile_07,tile,route,-4.3,-14.6,0.7,0,0,3956,,sign-off timing on extracted layout; ctl_out and rd_data miss
+acq_tile_08,tile,cts,10.1,0.0,5.1,,,3956,,setup repaired with 10 ps margin
+acq_tile_08,tile,grt,5.5,0.0,5.4,0,,3958,,
+acq_tile_08,tile,route,2.4,0.0,-0.1,0,0,3958,,hold at FF misses by 0.14 ps on ctl_in[22]
+acq_tile_09,tile,cts,10.1,0.0,10.0,,,3968,,hold repaired with 10 ps margin
+acq_tile_09,tile,grt,4.8,0.0,10.1,0,,3971,,
+acq_tile_09,tile,route,-14.2,-49.7,4.7,0,0,3971,,register-file read path misses; needs a replicated read address in the RTL
+acq_tile_10,tile,signoff,-4.8,-35.0,5.8,0,0,3485,,decoded read selects; 17348 cells; scan_en to SE pins misses
+torino_acq_01,top,place,-150.7,-8132.4,,,,6385,,planning abstract 95.9 x 67.0 um; reset-to-ready and row-turn budgets miss
+torino_acq_01,top,cts,-200.2,-56732.2,-45.9,,,,,planning abstract; AXI match overshot by 117 ps; tiles on the macro tree
+torino_acq_02,top,place,-104.3,-422.2,-15.0,,,6440,,tile views 108.0 x 68.04 um; only reset-to-ready ports and two sequencer flops miss
+torino_acq_02,top,cts,-103.1,-1580.8,4.9,,,7638,,11983 hold buffers; SRAM clock pins off target; AXI match fails at FF
+torino_acq_03,top,cts,-103.3,-1141.2,9.9,,,7076,,macro clock buffers at the pins; AXI match after them with SLVT buffers; scan order by clock net; 4364 hold buffers
+torino_acq_04,top,grt,-105.6,-927.8,-49.5,0,,7388,,win_data crosses the die twice (-84.1 ps); spine clock slew 438 ps; detailed route stopped
+acq_tile_11,tile,signoff,-4.5,-12.0,8.9,0,12085,3485,,first ECO stage; fresh reroute; router patches lost by writing after extraction
+acq_tile_12,tile,eco,-4.3,-21.9,9.2,0,,,,ECO with 30 ps margin and patches kept; flow extraction only
+acq_tile_13,tile,signoff,3.6,0.0,5.6,0,0,3491,,Vt swap step after the ECO; SIGNOFF PASS
+torino_acq_05,top,grt,-105.9,,-43.0,0,,,,trial on acq_tile_10 views; tiles 1 and 6 153 ps late; hold repair stalled
+torino_acq_06,top,grt,-106.4,-414.0,8.9,0,,,256,trial; clock nets on M5-M7; 256 hold buffers; only ready ports miss
+torino_acq_07,top,cts,-104.2,-651.1,-5.5,,,,4323,acq_tile_11 views; 4323 hold buffers; tiles 0 2 3 up to 119 ps late
+torino_acq_07,top,grt,-109.9,-455.0,1.4,0,,,261,5 setup endpoints (4 ready outputs); 261 hold buffers
+torino_acq_07,top,eco,-103.6,-390.3,-5.7,0,0,,100,ECO with full reroute; 100 hold buffers; 2 Vt swaps; 20 nets renamed
+torino_acq_07,top,signoff,-103.6,,,0,,,,OPEN/FAIL: ready outputs; keystream inputs -22.7 ps; port skew 136 ps; slew; constant outputs and scan crossings unlisted
+acq_tile_14,tile,place,0.3,0.0,,,,,,TAPS 80; PLACE_DENSITY 0.60; 20132 synth cells
+acq_tile_14,tile,cts,10.0,0.0,10.0,,,,760,
+acq_tile_14,tile,grt,6.7,0.0,10.0,0,,,20,
+acq_tile_14,tile,eco,2.7,0.0,6.0,0,0,,,ECO with design repair first; SDC read before parasitics
+acq_tile_14,tile,eco_vt,10.5,0.0,2.8,0,0,,,SDC read again after parasitics; 3 hold Vt swaps
+acq_tile_14,tile,signoff,10.2,,2.8,0,0,4058,,SIGNOFF PASS

@@ -1,16 +1,16 @@
 name,figure,value
-acq_tile,cell_area_um2,3490.85
-acq_tile,core_area_um2,6026.44
-acq_tile,die_area_um2,6370.99
+acq_tile,cell_area_um2,4057.96
+acq_tile,core_area_um2,7011.87
+acq_tile,die_area_um2,7388.74
 acq_tile,excepted_endpoints,0
 acq_tile,exceptions,1
-acq_tile,hold_slack_ns,0.005631
+acq_tile,hold_slack_ns,0.002807
 acq_tile,period_ns,0.889
-acq_tile,power_mw,14.1714
-acq_tile,setup_slack_ns,0.003572
-acq_tile,synth_cells,17299
-acq_tile,timed_endpoints,20745
-acq_tile,wire_length_um,140637
+acq_tile,power_mw,16.5601
+acq_tile,setup_slack_ns,0.010205
+acq_tile,synth_cells,20132
+acq_tile,timed_endpoints,23951
+acq_tile,wire_length_um,180160
 torino_acq,bench_search_cycles,80598
 torino_acq,cell_area_um2,7074.25
 torino_acq,core_area_um2,161531
