@@ -78,3 +78,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flip-flop for a scan flop and stitches the chains after global placement; with scan_en low every scan flop takes D"
+
+# Committed views against the ones just built (views/README.rst).
+[[rebuilt]]
+committed = "views/acq_tile.lef"
+built = "build/flow_tile/results/asap7/acq_tile/base/acq_tile.lef"
+
+[[rebuilt]]
+committed = "views/acq_tile_*.lib"
+built = "build/flow_tile/results/asap7/acq_tile/base/acq_tile_*.lib"
