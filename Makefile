@@ -123,3 +123,4 @@ include scripts/checks.mk
 include scripts/selftest.mk
 include scripts/ci.mk
 include scripts/handoff.mk
+include scripts/known_misses.mk

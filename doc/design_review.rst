@@ -255,3 +255,27 @@ of row 6, and the fix of row A4 replaces the in-flight rule of row 16.
        reset, and such a read gets SLVERR and data 0.
      - Top bench: window read moved across a core reset one core cycle a
        step (``reset_edges``).
+   * - A7
+     - (Found by reading the interface document against the RTL.) KS_CLEAR
+       while a search runs: the fill that follows goes round the five
+       slots without skipping the running search's slot, so with one packet
+       waiting at KS_CLEAR the fourth new packet overwrites the keystream
+       that the running search reads.
+     - high
+     - Open. The feeder must keep the running search's slot out of the
+       fill until the search ends. The RTL of the freeze does not have the
+       fix.
+     - ``make top-known-misses`` (run ``known_misses``), which fails on the
+       frozen RTL.
+   * - A8
+     - (Found the same way.) ARM in the cycle in which an armed search
+       begins: ``cap_ready`` rises for one cycle after the start, so one
+       capture beat is taken while the search runs. The search itself
+       begins on the old snapshot, as the interface document's collision
+       table gives it, while the specification's capture section says that
+       an armed search waits for the new fill. The two documents are to be
+       aligned with the fix.
+     - medium
+     - Open. ``cap_ready`` must stay 0 while a search runs. The RTL of the
+       freeze does not have the fix.
+     - ``make top-known-misses`` (run ``known_misses``).

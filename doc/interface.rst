@@ -1,10 +1,13 @@
 Torino-ACQ interface
 ====================
 
-This note gives what is seen at the ports and registers of ``torino_acq``
-and ``acq_tile``, fully enough to verify from. The behaviour behind it is in
-the specification. All ports are synchronous to the clock named in the
-tables. Each input is sampled on the rising edge of its clock.
+The engine is seen from outside through three streams on ``core_clk`` (capture
+in, keystream in, results out), an AXI4-Lite slave with its interrupt on
+``axi_clk``, two resets and the test ports. This note gives what can be
+observed at those ports and in the register map, which is what a testbench
+needs to check the block. The units behind the ports are described in the
+specification. Every input is sampled on the rising edge of the clock named
+for it.
 
 Top ports
 ---------
@@ -19,23 +22,23 @@ Port                 Dir  Width  Clock     Side    Function
 ``cap_valid``        in   1      core_clk  west    capture beat valid
 ``cap_ready``        out  1      core_clk  west    capture beat accepted
 ``cap_data``         in   16     core_clk  west    4 samples
-``s_axil_awvalid``   in   1      axi_clk   west    AXI4-Lite write address
-``s_axil_awready``   out  1      axi_clk   west
-``s_axil_awaddr``    in   18     axi_clk   west
-``s_axil_wvalid``    in   1      axi_clk   west    AXI4-Lite write data
-``s_axil_wready``    out  1      axi_clk   west
-``s_axil_wdata``     in   32     axi_clk   west
-``s_axil_wstrb``     in   4      axi_clk   west
-``s_axil_bvalid``    out  1      axi_clk   west    AXI4-Lite write response
-``s_axil_bready``    in   1      axi_clk   west
-``s_axil_bresp``     out  2      axi_clk   west
-``s_axil_arvalid``   in   1      axi_clk   west    AXI4-Lite read address
-``s_axil_arready``   out  1      axi_clk   west
-``s_axil_araddr``    in   18     axi_clk   west
-``s_axil_rvalid``    out  1      axi_clk   west    AXI4-Lite read data
-``s_axil_rready``    in   1      axi_clk   west
-``s_axil_rdata``     out  32     axi_clk   west
-``s_axil_rresp``     out  2      axi_clk   west
+``s_axil_awvalid``   in   1      axi_clk   west    write address valid
+``s_axil_awready``   out  1      axi_clk   west    write address accepted
+``s_axil_awaddr``    in   18     axi_clk   west    write byte address
+``s_axil_wvalid``    in   1      axi_clk   west    write data valid
+``s_axil_wready``    out  1      axi_clk   west    write data accepted
+``s_axil_wdata``     in   32     axi_clk   west    write data
+``s_axil_wstrb``     in   4      axi_clk   west    write byte strobes
+``s_axil_bvalid``    out  1      axi_clk   west    write response valid
+``s_axil_bready``    in   1      axi_clk   west    write response accepted
+``s_axil_bresp``     out  2      axi_clk   west    OKAY (00) or SLVERR (10)
+``s_axil_arvalid``   in   1      axi_clk   west    read address valid
+``s_axil_arready``   out  1      axi_clk   west    read address accepted
+``s_axil_araddr``    in   18     axi_clk   west    read byte address
+``s_axil_rvalid``    out  1      axi_clk   west    read data valid
+``s_axil_rready``    in   1      axi_clk   west    read data accepted
+``s_axil_rdata``     out  32     axi_clk   west    read data
+``s_axil_rresp``     out  2      axi_clk   west    OKAY (00) or SLVERR (10)
 ``irq``              out  1      axi_clk   west    interrupt, active high, level
 ``ks_valid``         in   1      core_clk  south   keystream beat valid
 ``ks_ready``         out  1      core_clk  south   keystream beat accepted
@@ -48,72 +51,111 @@ Port                 Dir  Width  Clock     Side    Function
 ``res_tlast``        out  1      core_clk  east    last beat of a search
 ``test_mode``        in   1      \-        south   1 in shift mode
 ``scan_en``          in   1      \-        south   1 while shifting
-``scan_in``          in   SC     both      south   chain inputs
-``scan_out``         out  SC     both      south   chain outputs
+``scan_in``          in   48     both      south   chain inputs
+``scan_out``         out  48     both      south   chain outputs
 ===================  ===  =====  ========  ======  ====================================
 
-SC is the number of top-level chains: every tile chain has its own pair of
-top ports, and the top's own chains follow them. It is a constant of
-``acq_pkg``.
+The scan width is ``TOP_CHAINS`` of ``acq_pkg``, 48 at 80 taps. The
+Integration notes list which chain holds which flip-flops in their section
+"Scan", and give the external delays and the rules for the test ports in
+"Port budgets". The bit layouts of ``cap_data``, ``ks_data`` and
+``res_tdata`` are defined in the specification, in sections "Samples",
+"Snapshot buffer", "Keystream feeder" and "Result beats".
 
-Handshakes
-~~~~~~~~~~
+Streams
+~~~~~~~
 
-Every stream port transfers a beat at a rising edge at which valid and ready
-are both 1. The engine never lowers ``res_tvalid`` nor changes ``res_tdata``
-or ``res_tlast`` before the beat is accepted, except in a core reset. The
+A stream beat is transferred at a rising edge at which valid and ready are
+both 1. The engine never lowers ``res_tvalid`` nor changes ``res_tdata`` or
+``res_tlast`` before the beat is accepted, except in a core reset. The
 sources may change their beats at will while ready is 0. Every handshake
 output (each ready, ``res_tvalid``, ``s_axil_bvalid`` and ``s_axil_rvalid``)
 comes from a flip-flop, so none depends on an input in the same cycle.
 
-A reset clears every handshake output from the first edge after the one that
-first samples the reset low, up to and including the first edge that samples
-it high. A transfer at the first edge that samples the reset low still
-completes, and the reset then clears it. The edge-by-edge timing is in the
-specification, section "Resets".
+In normal operation the ports behave as follows.
 
-The AXI4-Lite slave handles one transaction at a time. A write needs both
-its address and its data. When a read and a write are presented together,
-the read is taken first. Every write is answered on the B channel and every
-read on the R channel, in order.
+- ``cap_ready`` is 1 while no search is running and the snapshot buffer is
+  not full. A search reads the buffer only once it is full.
+- ``ks_ready`` is 1 while a slot is free for the next packet and the
+  holding word of the feeder is empty. A packet is C / 32 beats (192 at 80
+  taps), with ``ks_first`` on its first beat and ``ks_last`` on its last.
+- A search sends exactly 16 result beats, ``res_tlast`` on the sixteenth.
+
+AXI4-Lite slave
+~~~~~~~~~~~~~~~
+
+The slave handles one transaction at a time and answers every request in
+order. It takes the address and the data of a write in one handshake, so
+``s_axil_awready`` and ``s_axil_wready`` are always equal and rise only once
+both ``s_axil_awvalid`` and ``s_axil_wvalid`` have been seen.
+
+We number AXI edges from the edge that completes a handshake.
+
+- A read whose address is taken at edge A raises ``s_axil_rvalid`` at A + 1,
+  so its data handshake completes at A + 2 at the earliest. A window read
+  takes longer (see `Accumulator read window`_).
+- A write whose two valids an idle slave first sees at edge V raises both
+  ready outputs at V, and its handshake completes at V + 1. The write acts at
+  V + 2, which we call its action edge. There the register is written, a
+  strobe is issued to the core, a sticky flag is cleared, and
+  ``s_axil_bvalid`` rises.
+
+A register read therefore spans 3 AXI cycles and a write 4 at the least.
 
 Registers
 ---------
 
-Addresses are byte addresses. Registers are 32 bits wide and must be
-accessed as whole words, so an address with bits 1:0 not 0 returns SLVERR.
-Writes honour ``s_axil_wstrb``. Reserved bits read 0 and ignore writes. A
-write to a read-only register is ignored and answered OKAY, and a read of a
-write-only register returns 0 with OKAY. An address outside this map returns
-SLVERR, for reads and writes alike.
+Addresses are byte addresses. Registers are 32 bits wide and are accessed as
+whole words. An address with bits 1:0 not 0 returns SLVERR, and so does an
+address outside this map, for reads and writes alike. Writes honour
+``s_axil_wstrb`` by byte lane. Reserved bits read 0 and ignore writes. A
+write to a read-only register or bit is ignored and answered OKAY, and a read
+of a write-only register returns 0 with OKAY.
 
-A register read takes 3 AXI cycles from the address handshake to the end of
-the data handshake at the earliest, and a write 4 cycles from the cycle in
-which both its address and data are valid.
+=======  ===============  ======  ============================================
+Offset   Name             Access  Contents
+=======  ===============  ======  ============================================
+0x000    ``CTRL``         W       search strobes (below), reads 0
+0x004    ``STATUS``       R/W1C   state and sticky flags (below)
+0x008    ``IRQ_EN``       R/W     interrupt enables (below)
+0x00C    ``SNAP_CTRL``    W       bit 0 ARM, reads 0
+0x010    ``SNAP_BASE``    R/W     bits 8:0, first snapshot word of a search
+0x014    ``SNAP_LEVEL``   R       bits 9:0, snapshot words filled (0 to 512)
+0x100    ``NCO_PHASE0``   R/W     initial phase of bin 0, 32 bits
+0x104    ``NCO_FREQ0``    R/W     phase step of bin 0 per sample, 32 bits
+...      ...              ...     bin d at 0x100 + 8d and 0x104 + 8d
+0x138    ``NCO_PHASE7``   R/W     initial phase of bin 7
+0x13C    ``NCO_FREQ7``    R/W     phase step of bin 7
+0x20000  ``ACC``          R       read window, 0x20000 to 0x3FFFC (below)
+=======  ===============  ======  ============================================
 
-=======  ==============  ======  ============================================
-Offset   Name            Access  Contents
-=======  ==============  ======  ============================================
-0x000    ``CTRL``        W       strobes: bit 0 START, bit 1 ABORT, bit 2
-                                 KS_CLEAR; reads 0
-0x004    ``STATUS``      R/W1C   state and sticky flags (below)
-0x008    ``IRQ_EN``      R/W     interrupt enables for the sticky flags, at
-                                 their STATUS bit positions
-0x00C    ``SNAP_CTRL``   W       strobe: bit 0 ARM; reads 0
-0x010    ``SNAP_BASE``   R/W     bits 8:0, first snapshot word of a search
-0x014    ``SNAP_LEVEL``  R       bits 9:0, snapshot words filled (0 to 512)
-0x100    ``NCO_PHASE0``  R/W     initial phase of bin 0, 32 bits
-0x104    ``NCO_FREQ0``   R/W     phase step of bin 0 per sample, 32 bits
-...      ...             ...     bin d at 0x100 + 8d and 0x104 + 8d
-0x138    ``NCO_PHASE7``  R/W
-0x13C    ``NCO_FREQ7``   R/W
-0x20000  ``ACC``         R       read window, 0x20000 to 0x3FFFC (below)
-=======  ==============  ======  ============================================
+The R/W registers, the sticky flags and ``irq`` are 0 after an AXI reset. A
+core reset leaves them as they are. ``SNAP_BASE`` stores any value up to 511,
+but a START with a value above 512 - N / 32 (192 at 80 taps) is refused.
 
-All R/W registers reset to 0.
+CTRL and SNAP_CTRL
+~~~~~~~~~~~~~~~~~~
 
-STATUS
-~~~~~~
+A strobe acts when its bit is written as 1 with ``s_axil_wstrb[0]`` set.
+Writing 0 has no effect. The strobes of one write reach the core together.
+
+=========  ====  ============  ==============================================
+Register   Bit   Strobe        Action
+=========  ====  ============  ==============================================
+CTRL       0     START         arms a search and copies the eight NCO
+                               settings and ``SNAP_BASE`` for it
+CTRL       1     ABORT         cancels an armed or running search
+CTRL       2     KS_CLEAR      empties every slot that waits for a search,
+                               then the feeder waits for ``ks_first``
+SNAP_CTRL  0     ARM           empties the snapshot buffer and restarts the
+                               fill at word 0
+=========  ====  ============  ==============================================
+
+The conditions under which an armed search begins are given in the
+specification, section "Starting a search".
+
+STATUS and IRQ_EN
+~~~~~~~~~~~~~~~~~
 
 =====  ===============  ======  ==============================================
 Bit    Name             Access  Meaning
@@ -122,90 +164,266 @@ Bit    Name             Access  Meaning
 1      ``RUNNING``      R       a search is running
 2      ``DONE``         W1C     a search's last result beat was accepted
 3      ``SNAP_FULL``    R       the snapshot buffer is full
-4      ``CORE_RST``     R       the core is in reset
+4      ``CORE_RST``     R       the slave sees the core in reset
 5      ``START_ERR``    W1C     a START was refused
-6      ``KS_ERR``       W1C     a keystream packet was bad or a beat dropped
+6      ``KS_ERR``       W1C     a keystream packet closed bad, or a beat
+                                outside a packet was dropped
 7      ``SEARCH_ERR``   W1C     a search ended on a bad packet, no results
 10:8   ``KS_SLOTS``     R       slots that hold a complete packet waiting
 11     ``STROBE_ERR``   W1C     an ABORT, KS_CLEAR or ARM was refused because
                                 the core was in reset
 =====  ===============  ======  ==============================================
 
-The read-only bits are copies of core state and lag it by a few cycles,
-except ``CORE_RST``, which is the core's registered reset itself and reads 1
-from the first AXI edge after the core reset is first sampled.
-``irq`` is high while any sticky flag is set whose ``IRQ_EN`` bit is set.
-A sticky flag that is set in the same AXI cycle as a write of 1 to it stays
-set.
+``IRQ_EN`` has one enable for each sticky flag, at bits 2, 5, 6, 7 and 11.
+Its other bits read 0. ``irq`` is high while a sticky flag is set whose
+enable is set, and it changes at the same AXI edge as the flag or the enable.
+A write of 1 clears a sticky flag at the write's action edge. Bits 7:0 are
+written with ``s_axil_wstrb[0]`` and bits 11:8 with ``s_axil_wstrb[1]``, in
+``STATUS`` and in ``IRQ_EN`` alike.
+
+The read-only bits of ``STATUS`` other than ``CORE_RST``, and
+``SNAP_LEVEL``, show the core state as it stood after the core edge at which
+the read address was taken. ``CORE_RST`` is one
+core edge more recent, and the slave sees the core in reset at every AXI edge
+from E0 + 1 to R of a core reset (see `Resets`_).
+
+A core event is held for two core cycles, so exactly one AXI edge sets its
+flag. For the events that follow a port transfer, that edge is as follows.
+
+- ``DONE`` is set at the first AXI edge at least 2 core cycles after the edge
+  that accepts the last result beat.
+- ``KS_ERR`` is set at the first AXI edge at least 3 core cycles after the
+  edge that accepts the stray beat, or the last beat of a bad packet.
 
 Accumulator read window
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-A read of address 0x20000 + (bin << 14) + (phase << 3) + (q << 2) returns the
-I sum (q = 0) or the Q sum (q = 1) of that bin and phase, sign-extended to 32
-bits, with OKAY, while the engine is idle. Writes to the window return
-SLVERR.
+A read of the window returns the I or the Q sum of one bin and phase,
+sign-extended to 32 bits, with OKAY, while the engine is idle, that is while
+no search is armed or running and the core is not in reset. Otherwise it
+returns SLVERR with data 0. Writes to the window return SLVERR.
+
+=====  ==========================================
+Bits   Field of ``s_axil_araddr``
+=====  ==========================================
+17     1 for the window
+16:14  bin
+13:3   phase
+2      0 for the I sum, 1 for the Q sum
+1:0    0
+=====  ==========================================
+
+The words hold what the last search wrote. After a completed search they are
+its final sums, and after an aborted search they are the partial sums that
+it reached. Neither reset clears them, and they are undefined until a first
+search has written them. A window read is answered later than a register
+read, because its word is fetched from the accumulator SRAM in the core
+domain. Each window read carries a tag that returns with its word, so the
+slave never answers a read with the word of an earlier one.
+
+Resets
+------
+
+E0 is the first edge that samples a port reset low and R the first edge that
+samples it high again, counted on that port's clock. The edge-by-edge rules
+and the minimum lengths are in the specification, section "Resets". At the
+ports they show as follows.
+
+- A transfer that completes at E0 is taken, and the reset then clears it.
+- Every handshake output of the domain is 0 at each edge from E0 + 1 to R,
+  so no transfer completes there.
+- A transfer can complete at R + 1. The capture and keystream ports take a
+  beat there when their ready rules hold.
+- A response or result beat still pending at E0 is dropped without a
+  handshake. The result sink must be reset with ``core_rst_n`` and the AXI
+  master with ``axi_rst_n``.
 
 Where requests meet
 -------------------
 
-===============================================  ===========================================
-Case                                             Outcome
-===============================================  ===========================================
-START while a search is armed or running         refused, ``START_ERR`` set, the search
-                                                 goes on
-START while the core is in reset                 refused, ``START_ERR`` set, answered OKAY
-ABORT, KS_CLEAR or ARM while the core is in      refused, ``STROBE_ERR`` set, answered OKAY
-reset
-START with ``SNAP_BASE`` above 512 - N / 32      refused, ``START_ERR`` set
-START and ABORT in one write                     abort first, then a new search is armed
-ABORT while idle                                 no effect
-ABORT while armed                                the search is dropped, no slot consumed
-ABORT while running                              the search ends, its slot is freed, its
-                                                 results are dropped
-ABORT while a result packet is on the stream     the packet runs to ``res_tlast``
-ARM while a search is armed                      the buffer empties, the search waits for
-                                                 the new fill
-ARM while a search is running                    the buffer empties, the fill starts when
-                                                 the search ends, the running search
-                                                 reads the old contents
-Capture beat while a search is running           not accepted (``cap_ready`` is 0)
-Capture beat while armed, buffer not full        accepted
-Accumulator read while armed or running          SLVERR, data 0
-Accumulator read meets START in one cycle        the read is taken first and completes
-                                                 with OKAY; the search begins after it
-Search ready to begin while a read is in flight  the search waits for the read to end
-Keystream fill write meets a feeder read         the read goes first, the write waits in the
-                                                 holding word, ready drops while it is full
-Keystream beat with no free slot                 not accepted (``ks_ready`` is 0)
-Results of a search meet the previous results    the later search waits before its last
-                                                 window until the buffer is empty
-Core reset during an accumulator read            SLVERR, data 0
-Accumulator read while the core is in reset      SLVERR, data 0
-AXI reset during an accumulator read             the core finishes the read, and its word is
-                                                 ignored by every later read
-Accumulator read while the core finishes a read  the new read waits and is answered with its
-cut by an AXI reset                              own word
-Strobe issued just before a core reset           cleared by the reset, no search armed and no
-                                                 flag set
-Handshake at the first edge of a reset           completed, then cleared by the reset
-Last result beat accepted at the first edge of   the packet ends for the sink, ``DONE`` is not
-a core reset                                     set
-Core reset during a stream packet                the packet is dropped at once; the sink is
-                                                 reset with the same signal
-Core reset during a keystream packet             the packet is lost, even if its only accepted
-                                                 beat was taken at the first edge of the
-                                                 reset, and the feeder drops beats up to the
-                                                 next beat with ``ks_first``
-AXI reset while a search is armed or running     the search goes on with its copied settings
-Write of 1 to a sticky flag as it is set again   the flag stays set
-===============================================  ===========================================
+Each table lists the places where two requests can meet on one register, port
+or resource, with the outcome. The identifiers are used in `Testbench
+coverage`_.
+
+Register bank and slave
+~~~~~~~~~~~~~~~~~~~~~~~
+
+===  ================================================  ================================================
+ID   Case                                              Outcome
+===  ================================================  ================================================
+A1   a read and a write presented in the same cycle    the read is taken first and returns the value
+                                                       from before the write, then the write is taken
+A2   write of 1 to a sticky flag at the edge at which  the flag stays set
+     the flag is set again
+A3   ``IRQ_EN`` written while a sticky flag is set     ``irq`` follows the new enables at the write's
+                                                       action edge
+A4   a setting written while a search is armed or      the search keeps the values copied at START,
+     running                                           and the next START copies the new value
+A5   a setting written just before START               START copies it, because the slave ends one
+                                                       write before it takes the next
+A6   AXI reset during a transaction                    the transaction ends without a response, a
+                                                       strobe issued up to E0 still reaches the core,
+                                                       and every register returns to 0
+===  ================================================  ================================================
+
+Search strobes
+~~~~~~~~~~~~~~
+
+===  ================================================  ================================================
+ID   Case                                              Outcome
+===  ================================================  ================================================
+S1   START while a search is armed or running          refused, ``START_ERR`` set, the search goes on
+S2   START with ``SNAP_BASE`` above 512 - N / 32       refused, ``START_ERR`` set
+S3   START and ABORT in one write                      the abort is applied first, then a new search
+                                                       is armed
+S4   ABORT while idle                                  no effect
+S5   ABORT while a search is armed                     the search is dropped and consumes no slot
+S6   ABORT while a search is running                   the search ends, its slot is freed, its results
+                                                       are dropped and ``DONE`` is not set
+S7   ABORT in the core cycle in which an armed search  the search is dropped and consumes no slot
+     would begin
+S8   ABORT as the results of a running search enter    either the whole packet is sent and ``DONE`` is
+     the result buffer                                 set, or no beat is presented, and a packet is
+                                                       never cut
+S9   ABORT while a result packet is on the stream      the packet runs to ``res_tlast`` and ``DONE`` is
+                                                       set when its last beat is accepted
+S10  START while the previous results are on the       accepted, and the new search runs (see P1)
+     stream
+===  ================================================  ================================================
+
+Snapshot buffer and capture port
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+===  ================================================  ================================================
+ID   Case                                              Outcome
+===  ================================================  ================================================
+C1   capture beat while a search is running            not accepted (``cap_ready`` is 0)
+C2   capture beat while armed, buffer not full         accepted
+C3   capture beat while the buffer is full             not accepted
+C4   ARM during a fill                                 beats accepted before ARM reaches the core are
+                                                       dropped, and the first beat accepted after it
+                                                       is sample 0 of word 0
+C5   ARM while a search is armed                       the buffer empties and the search waits for the
+                                                       new fill
+C6   ARM while a search is running                     the buffer empties (``SNAP_LEVEL`` reads 0), the
+                                                       running search reads the old contents, and the
+                                                       fill starts when the search ends
+C7   ARM in the core cycle in which an armed search    as C6, the search begins on the old contents
+     begins
+C8   search reads against fill writes of the           they never meet, because the port is not ready
+     snapshot SRAMs                                    while a search runs and a search begins only on
+                                                       a full buffer
+===  ================================================  ================================================
+
+Keystream slots and port
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+===  ================================================  ================================================
+ID   Case                                              Outcome
+===  ================================================  ================================================
+K1   fill write meets a feeder read of the same SRAM   the read goes first, the write waits in the
+                                                       holding word, and ``ks_ready`` is 0 while it is
+                                                       full
+K2   keystream beat with no free slot                  not accepted (``ks_ready`` is 0)
+K3   a packet completes while a search is armed        the search begins on it once the other start
+                                                       conditions hold
+K4   KS_CLEAR during a packet                          the packet is dropped, the feeder drops beats up
+                                                       to the next ``ks_first``, and the dropped beats
+                                                       set no ``KS_ERR``
+K5   KS_CLEAR while a search is running                the waiting slots are emptied, the slot of the
+                                                       running search is untouched and the search goes
+                                                       on
+K6   KS_CLEAR while a search is armed                  the slots are emptied and the search waits for a
+                                                       new packet
+K7   KS_CLEAR in the core cycle in which a search      the search runs on its own slot, and the other
+     takes its slot                                    slots are emptied
+K8   beat accepted as KS_CLEAR reaches the core        dropped, even when it carries ``ks_first``, with
+                                                       no ``KS_ERR``
+K9   KS_CLEAR and ABORT in one write                   both act, the search is cancelled and every slot
+                                                       is emptied
+===  ================================================  ================================================
+
+Window reads
+~~~~~~~~~~~~
+
+===  ================================================  ================================================
+ID   Case                                              Outcome
+===  ================================================  ================================================
+W1   window read while a search is armed or running    SLVERR, data 0
+W2   window read and START presented together          the read is taken first and completes with OKAY,
+                                                       then the search is armed and begins
+W3   a search ready to begin while a window read is    the search waits for the read to end
+     in flight
+W4   window read right after ABORT of a running        the read waits for the aborted slots to drain,
+     search                                            then returns OKAY with the partial sums
+W5   window read while a result packet is on the       OKAY with the final sums, and the packet is
+     stream                                            unaffected
+W6   window read while the core finishes a read cut    the new read waits and is answered with its own
+     by an AXI reset                                   word
+W7   window read whose address is taken at an AXI      SLVERR, data 0, even when the core is free again
+     edge at which the slave sees the core in reset    before the word would be fetched
+W8   core reset while a window read waits for its      SLVERR, data 0
+     word
+W9   AXI reset during a window read                    the core finishes the read, and its word is
+                                                       ignored by every later read
+===  ================================================  ================================================
+
+Result stream
+~~~~~~~~~~~~~
+
+===  ================================================  ================================================
+ID   Case                                              Outcome
+===  ================================================  ================================================
+P1   a search reaches its last window while the        it waits there until the last previous beat is
+     previous results are still on the stream          accepted, so no result is overwritten
+P2   core reset during a result packet                 the packet is dropped at once, and the sink is
+                                                       reset with the same signal
+P3   last result beat accepted at E0 of a core reset   the packet ends for the sink, ``DONE`` is not
+                                                       set and ``irq`` does not rise
+P4   AXI reset during a result packet                  the packet goes on to ``res_tlast``
+===  ================================================  ================================================
+
+Resets against traffic
+~~~~~~~~~~~~~~~~~~~~~~
+
+===  ================================================  ================================================
+ID   Case                                              Outcome
+===  ================================================  ================================================
+X1   handshake at E0 of either reset                   completed, then cleared by the reset
+X2   strobe issued at an AXI edge up to E0 of a core   cleared by the reset, no search armed and no
+     reset                                             flag set
+X3   strobe whose action edge lies from E0 + 1 to R    refused and answered OKAY, START sets
+     of a core reset                                   ``START_ERR``, the others ``STROBE_ERR``
+X4   core reset while a search is armed or running     the search ends with no results and no flag
+X5   core reset during a keystream packet              the packet is lost, even if its only accepted
+                                                       beat was taken at E0, and the feeder drops beats
+                                                       up to the next ``ks_first`` with no ``KS_ERR``
+X6   capture or keystream beat held valid through a    accepted at R + 1, the capture beat as sample 0
+     core reset                                        of word 0, and the keystream beat kept only when
+                                                       it carries ``ks_first``
+X7   AXI reset while a search is armed or running      the search goes on with its copied settings
+X8   core event while the slave is in reset            lost
+X9   core event raised before E0 of a core reset       held for its two core cycles, so its flag is set
+X10  both resets together, or overlapping in any       each acts as it does alone, and at power-up both
+     order                                             must be asserted together
+===  ================================================  ================================================
+
+Test mode
+~~~~~~~~~
+
+===  ================================================  ================================================
+ID   Case                                              Outcome
+===  ================================================  ================================================
+T1   ``test_mode`` raised while the logic asks for     no SRAM is accessed, the words written meanwhile
+     SRAM accesses                                     are lost, and a window read is answered OKAY
+                                                       with undefined data
+===  ================================================  ================================================
 
 Tile ports
 ----------
 
-The tile's ports in its own frame (R0). At the top, tiles of west-flowing
-rows are placed R180, so their west and east sides swap.
+The tile's ports are given in its own frame (R0). At the top, tiles of
+west-flowing rows are placed R180, so their west and east sides swap.
 
 ================  ===  ===========  ======  ==========================================
 Port              Dir  Width        Side    Function
@@ -222,12 +440,70 @@ Port              Dir  Width        Side    Function
 ``ld_col``        in   clog2(T/4)   north   column to load
 ``ld_data``       in   128          north   8 entries of 4 samples
 ``rl_en``         in   1            north   reload the replica
-``rl_data``       in   T/2          north   32 chips
+``rl_data``       in   T/2          north   T / 2 chips
 ``scan_en``       in   1            north   scan shift enable and clock-gate test
 ``scan_in``       in   TC           north   chain inputs
 ``scan_out``      out  TC           north   chain outputs
 ================  ===  ===========  ======  ==========================================
 
-T is ``TAPS`` and TC the number of tile chains, both constants of
-``acq_pkg``. The timing of these ports is in the tile section of the
-specification.
+T is ``TAPS`` and TC is ``TILE_CHAINS``, both of ``acq_pkg`` (80 and 5, so
+``ld_col`` has 5 bits and ``rl_data`` 40). The control word, the tile timing
+and the port budgets are in the tile sections of the specification.
+
+===  ================================================  ================================================
+ID   Case                                              Outcome
+===  ================================================  ================================================
+T2   reload and replica step at the same edge          never issued by the top, and the tile takes the
+                                                       step and loses the reload
+T3   column write and a read of that column at the     never issued by the top, and the read takes the
+     same edge                                         old samples
+T4   tile reset first sampled at the edge at which a   the slot lands, and the reset clears the valid
+     slot lands on ``sum_out``                         bits at that edge
+===  ================================================  ================================================
+
+Testbench coverage
+------------------
+
+We read the top testbench and its runs (workload, stalls, core_reset,
+axi_reset, reset_min, review, reset_edges, reset_packets) against the rules
+above. The following are not covered by the testbench.
+
+- A2 for any flag other than ``KS_ERR``. The review run makes ``KS_ERR`` meet
+  its clearing write, and no run does this for ``DONE``, ``START_ERR``,
+  ``SEARCH_ERR`` or ``STROBE_ERR``.
+- A3, an enable written while its flag is already set.
+- A4 while a search is armed. Settings are rewritten only while a search
+  runs.
+- S1 while a search is running. START is refused only while a search is
+  armed.
+- S3 while a search is armed or running. START with ABORT is written only
+  while idle.
+- S7 and S8, ABORT against the start of a search and against the latching of
+  its results.
+- C4, ARM while capture beats are being accepted. ARM is written only with the
+  buffer full or the capture port idle.
+- C7, ARM in the cycle in which an armed search begins.
+- C8. No run checks that a fill write and a search read of the snapshot
+  never meet.
+- K1. No run makes a fill write meet a feeder read on purpose, and none
+  checks that one happened.
+- K5 to K9. KS_CLEAR is written only while idle, and with ABORT only where
+  the outcome is not checked.
+- W3, a search held back by a window read in flight.
+- W5, a window read while a result packet is on the stream.
+- P1, a search held before its last window by results still on the stream.
+- X8 and X9, core events against an AXI reset and against the start of a
+  core reset.
+- X10 with the AXI reset asserted before the core reset. The runs assert
+  both together or the core reset first.
+- T1 while a search runs. The loader's and the feeder's reads and the bank's
+  read-modify-write are not tried in test mode.
+- T2 to T4. These are tile rules, which the top testbench cannot reach from
+  its ports.
+- The timing rules of the slave (3 and 4 AXI cycles, the action edge), of
+  ``STATUS`` (the core state after the address edge) and of the flags (the
+  ``DONE`` and ``KS_ERR`` edges). The bench waits fixed settling times, and
+  the review run measures the ``KS_ERR`` latencies without comparing them
+  with this note.
+- A write to a read-only register or bit, the byte-lane clear of ``STATUS``
+  and a window read with address bits 1:0 not 0.

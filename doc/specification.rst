@@ -251,7 +251,7 @@ Keystream feeder
 
 The two 256x64 SRAMs form one space of 512 words, word a in SRAM a[8] at
 address a[7:0]. It holds five slots of 102 words, slot s at words 102 s to
-102 s + 101. A search uses 97 words (C / 64) of its slot, and the rest of the
+102 s + 101. A search uses 96 words (C / 64) of its slot, and the rest of the
 slot is unused.
 
 Beat b of a packet (b = 0 to C / 32 - 1) carries chips 32b to 32b + 31, chip 32b + i

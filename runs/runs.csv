@@ -43,3 +43,6 @@ acq_tile_14,tile,grt,6.7,0.0,10.0,0,,,20,
 acq_tile_14,tile,eco,2.7,0.0,6.0,0,0,,,ECO with design repair first; SDC read before parasitics
 acq_tile_14,tile,eco_vt,10.5,0.0,2.8,0,0,,,SDC read again after parasitics; 3 hold Vt swaps
 acq_tile_14,tile,signoff,10.2,,2.8,0,0,4058,,SIGNOFF PASS
+torino_acq_08,top,place,0.2,0.0,,,,,,acq_tile_14 views; die 524.88 x 349.92 um; registered handshake outputs
+torino_acq_08,top,cts,-131.2,-302.8,10.0,,,,1891,"port, macro and tile branches; tree against M6/M7; window gate enable from the reset register"
+torino_acq_08,top,grt,-10.6,-10.6,10.0,0,,,685,"one endpoint (window gate enable); clock match -16.7 SS, -12.1 FF"
