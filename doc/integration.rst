@@ -7,12 +7,11 @@ the rest of the engine, and is routed on M1 to M7. The SoC sees only its pins,
 its supply straps and the keep-out at its north-east corner.
 
 Figures below name the run that made them. The top's come from run
-torino_acq_07, which is routed but not signed off. The tile's come from run
-acq_tile_13, which is signed off. Both runs were built at 68 taps, while the
-design is now at 80 taps with 5 scan chains a tile, so every size, latency and
-chain length below will be replaced by those of the closing run. Figures that
-rest on the typical-only SRAM views or on the assumed SRAM power are marked as
-estimates.
+torino_acq_08, which is routed at 80 taps but not signed off. The tile's come
+from run acq_tile_14, which is signed off. The pin table is from run
+torino_acq_07 (68 taps, 495 x 330 um) and is kept until the hand-off LEF of
+a signed-off run replaces it. Figures that rest on the typical-only SRAM
+views or on the assumed SRAM power are marked as estimates.
 
 Instantiation
 -------------
@@ -24,9 +23,9 @@ Inside the macro the tiles are the instances ``g_tile[0].u_tile`` to
 ``g_tile[7].u_tile`` of ``acq_tile``, which is how they appear in the
 netlists, the SPEF and the GDS.
 
-Run torino_acq_07 is 495 x 330 um. At 80 taps the tiles grow, and the die is
-expected to grow at 1.5:1 to about 525 x 350 um. The pins of run torino_acq_07
-lie as follows:
+Run torino_acq_08 is 524.88 x 349.92 um. The pins of run torino_acq_07
+(495 x 330 um) lay as follows. The sides and layers are the same on run
+torino_acq_08, and the stretches move with the larger die:
 
 =======  =====  =================  ====  ===================================
 Side     Layer  Stretch            Pins  Ports
@@ -60,9 +59,10 @@ crossings inside the block are plain timed paths of one core period, and the
 block is closed with both pins switching at the same instant. Any skew that
 the SoC leaves between the two pins adds directly to the block's own mismatch
 at its crossing registers, which the specification holds within 30 ps at SS
-and at FF. Run torino_acq_07 misses that match by itself (the core tree leads
-the AXI tree by 85.0 ps at SS at the crossing registers), so it leaves the SoC
-no margin. The closing run will state the margin that remains.
+and at FF. Run torino_acq_08 misses that match by itself (the core tree leads
+the AXI tree by 36.5 ps at SS at the crossing registers, 85.0 ps on run
+torino_acq_07), so it leaves the SoC no margin. The closing run will state
+the margin that remains.
 
 The block presents the following mean clock latency from its pins to its own
 registers. The SoC's tree must deliver each pin early by this latency for the
@@ -71,11 +71,11 @@ port budgets below to hold.
 =============  ========  ========  ========
 Clock          SS        TT        FF
 =============  ========  ========  ========
-``core_clk``   557.7 ps  427.9 ps  354.6 ps
-``axi_clk``    647.5 ps  490.7 ps  402.4 ps
+``core_clk``   441.4 ps  334.4 ps  275.3 ps
+``axi_clk``    487.1 ps  367.1 ps  299.6 ps
 =============  ========  ========  ========
 
-These are the sign-off figures of run torino_acq_07, which is not signed off.
+These are the sign-off figures of run torino_acq_08, which is not signed off.
 They count the top's own registers, which include every port register, since
 no tile has a pin on the block's boundary.
 
@@ -134,11 +134,10 @@ Every port         all, in ``shift``                             \-      both   
 
 Note that the AXI4-Lite budgets in and out add up to 1,780 ps, more than the
 1,778 ps period. No path inside the block may therefore run from an input to
-an output. In run torino_acq_07 the ready outputs were still cleared through a
-gate from their port resets, which misses by 103.6 ps at SS, and its views
-carry those arcs. The specification's corrected reset rule drives every
-handshake output from a register, so the views of the closing run must carry
-no arc from an input to an output.
+an output. Every handshake output is driven by a register, and on run
+torino_acq_08 no path runs from an input port to an output port (run
+torino_acq_07 cleared its ready outputs through a gate from their port
+resets and missed by 103.6 ps at SS).
 
 In ``func``, ``test_mode`` and ``scan_en`` must be held at 0, and setup into
 and out of the scan ports is not timed, because a scan flop ignores its scan
@@ -161,8 +160,8 @@ the M7 straps is outside this share.
 ===============  =====  ==========  ========  ================
 Level            Limit  Power       IR drop   Run
 ===============  =====  ==========  ========  ================
-Tile, each       1.0%   14.2 mW     0.43%     acq_tile_13
-Top with tiles   2.0%   200.4 mW    0.85%     torino_acq_07
+Tile, each       1.0%   16.6 mW     0.43%     acq_tile_14
+Top with tiles   2.0%   219.9 mW    1.04%     torino_acq_08
 ===============  =====  ==========  ========  ================
 
 The tile's figure is its own draw in its testbench's workload. The top's
@@ -174,8 +173,8 @@ so the SoC's grid must feed the straps along their whole length.
 Keep-out
 --------
 
-The north-east corner of 45 x 45 um (x 450 to 495, y 285 to 330 in run
-torino_acq_07) is kept for the SoC's process and temperature monitor. The
+The north-east corner of 45 x 45 um (x 479.88 to 524.88, y 304.92 to 349.92
+in run torino_acq_08) is kept for the SoC's process and temperature monitor. The
 block has no cells, macros, signal, clock or supply wires in it, and no pins
 on its two edges. The LEF abstract obstructs M1 to M7 over the die except
 this corner, which is left open on every layer so that the monitor and its
@@ -201,9 +200,9 @@ Chains         Clock       Contents
 
 The scan flip-flops of the library have only an inverted output, so a chain
 can invert its data. Each chain's length and polarity must be read from the
-final netlist of the closing run. Run torino_acq_07 had 40 chains (4 a tile),
-the longest of 1,019 flip-flops and the AXI chain of 653, and all 40 shifted
-correctly in the project's own shift simulation.
+final netlist of the closing run. Run torino_acq_08 has 48 chains (5 a tile),
+45,274 flip-flops, the longest of 991 and the AXI chain of 660, and all 48
+shifted correctly in the project's own shift simulation.
 
 Views
 -----

@@ -46,3 +46,6 @@ acq_tile_14,tile,signoff,10.2,,2.8,0,0,4058,,SIGNOFF PASS
 torino_acq_08,top,place,0.2,0.0,,,,,,acq_tile_14 views; die 524.88 x 349.92 um; registered handshake outputs
 torino_acq_08,top,cts,-131.2,-302.8,10.0,,,,1891,"port, macro and tile branches; tree against M6/M7; window gate enable from the reset register"
 torino_acq_08,top,grt,-10.6,-10.6,10.0,0,,,685,"one endpoint (window gate enable); clock match -16.7 SS, -12.1 FF"
+torino_acq_08,top,eco,8.7,0.0,5.7,0,0,,290,ECO with design repair first; 37 of 45 slew violations left
+torino_acq_08,top,eco_vt,8.7,0.0,5.7,0,0,,,no swap needed
+torino_acq_08,top,signoff,8.7,,5.7,0,0,6928,,OPEN/FAIL: slew 37 pins; gatesim reset_edges seed 2; clock match -36.5 ps; flat timing -14.8/-2.9 ps

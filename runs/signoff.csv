@@ -11,16 +11,16 @@ acq_tile,setup_slack_ns,0.010205
 acq_tile,synth_cells,20132
 acq_tile,timed_endpoints,23951
 acq_tile,wire_length_um,180160
-torino_acq,bench_search_cycles,80598
-torino_acq,cell_area_um2,7074.25
-torino_acq,core_area_um2,161531
-torino_acq,die_area_um2,163350
-torino_acq,excepted_endpoints,80
+torino_acq,bench_search_cycles,68262
+torino_acq,cell_area_um2,6927.99
+torino_acq,core_area_um2,181781
+torino_acq,die_area_um2,183666
+torino_acq,excepted_endpoints,96
 torino_acq,exceptions,6
-torino_acq,hold_slack_ns,0.000654
+torino_acq,hold_slack_ns,0.005723
 torino_acq,period_ns,0.889
-torino_acq,power_mw,200.419
-torino_acq,setup_slack_ns,-0.103551
-torino_acq,synth_cells,43641
-torino_acq,timed_endpoints,36752
-torino_acq,wire_length_um,500765
+torino_acq,power_mw,219.894
+torino_acq,setup_slack_ns,0.008677
+torino_acq,synth_cells,42986
+torino_acq,timed_endpoints,36988
+torino_acq,wire_length_um,529615

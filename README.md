@@ -4,103 +4,122 @@ Torino-ACQ is the Galileo E6-C acquisition engine of a GNSS receiver SoC. It
 correlates a 1 ms snapshot of 2-bit I and Q samples with the encrypted E6-C
 chips from the security module over 2,048 half-chip code phases and 8
 Doppler bins, and streams the two strongest peaks of each bin. It is
-hardened on ASAP7 at 1.125 GHz as eight correlator tiles (`acq_tile`) under
-the top `torino_acq`, which holds the 12 SRAMs.
+hardened on ASAP7 at 1.125 GHz as eight correlator tiles (`acq_tile`, 80
+taps each) under the top `torino_acq`, which holds the 12 SRAMs.
 
 The design is not signed off. The tile `acq_tile` is (SIGNOFF PASS, run
-`acq_tile_13`); the top is not. See [Status](#status).
+`acq_tile_14`). The top `torino_acq` is routed and meets setup, hold, clock
+and port-skew sign-off on run `torino_acq_08`, but it is open on slew at 37
+pins, a gate-level reset run, the crossing clock match and flat timing.
+See [Status](#status).
 
-![Routed acq_tile, run acq_tile_13](runs/acq_tile/acq_tile.png)
+![Routed torino_acq, run torino_acq_08](runs/torino_acq/torino_acq_08_final.png)
 
-The routed tile of run `acq_tile_13` (93.636 x 68.04 um).
+The routed top of run `torino_acq_08` (524.88 x 349.92 um): standard cells
+by density, the eight tiles, the three SRAM kinds, the clock nets and the
+keep-out.
 
 ## Targets and results
 
 Figures name the run that made them. The tile's come from the whole
-`signoff` run on `acq_tile_13` (RTL of commit c239c32, recorded in
-`runs/signoff.csv`). The top's come from the whole `signoff` run on
-`torino_acq_07` (not signed off) and the project's scripts on it; the
-figures of that run are in `runs/signoff.csv` and its record in
-`runs/torino_acq/torino_acq_07.rst`. That run used the flow scripts of
-commit 6f2efd4, with the net rename of the Vt step added at this commit.
+`signoff` run on `acq_tile_14` (RTL of commit 3468658, flow scripts of
+commit 041bb89 except its ECO stage, which ran with those of commit
+3468658; figures in `runs/signoff.csv`, record in
+`runs/acq_tile/acq_tile_14.rst`). The top's come from the whole `signoff`
+run on `torino_acq_08` (RTL of commit 3468658, flow scripts of commit
+041bb89, bench of commit d291b63; record in
+`runs/torino_acq/torino_acq_08.rst`) and the project's scripts on it. CI
+passed on commit d291b63.
 
-| Target | Requirement | Tile (`acq_tile_13`, signoff) | Top (`torino_acq_07`, signoff) |
+| Target | Requirement | Tile (`acq_tile_14`, signoff) | Top (`torino_acq_08`, signoff) |
 |---|---|---|---|
-| Core clock at SS, setup | 889 ps, WNS >= 0 | +3.6 ps | -103.6 ps on the four ready outputs (`ready_port_budget`), -22.7 ps on 28 keystream inputs |
-| Hold | >= 0 | +5.6 ps (+8.7 ps at FF in `func`) | +0.7 ps |
-| Search time | <= 95,000 cycles | - | 80,598 cycles (top bench workload) |
-| Cells | 26,000 a tile, 15,000 top | 17,299 synthesized at 68 taps, 19,212 placed | 43,641 synthesized, 49,998 placed; 169,592 at both levels |
+| Core clock at SS, setup | 889 ps, WNS >= 0 | +10.2 ps | +8.7 ps (flat timing across both levels: -14.8 ps, `flat_timing`) |
+| Hold | >= 0 | +2.8 ps (FF) | +5.7 ps (flat timing: -2.9 ps on chain hop 1 to 2) |
+| Search time | <= 95,000 cycles | - | 68,262 cycles (top bench workload) |
+| Cells | planned sizes corrected to measured counts | 20,132 synthesized, 22,291 placed | 42,986 synthesized, 47,577 placed; 189,900 at both levels |
+| Die | tile <= 7,750 um2, top about 525 x 350 um | 108.594 x 68.04 um (7,388.7 um2) | 524.88 x 349.92 um |
 | Tile utilization | 54% | 58.3% routed (54% at synthesis) | - |
-| Routing layers | tile M1-M6, top M1-M7 | M2-M6, 0 router violations | M2-M7, clocks M5-M7, routing check passes |
-| DRC, LVS | clean | pass, pass | pass (340 of 1,700 windows drawn), pass |
-| SLVT share | <= 35% | 17.0% (`make tile-slvt`) | 14.6% (`make top-slvt`) |
-| Static IR drop | tile 1.0%, top 2.0% | 0.43% at 14.17 mW | 0.85% at 200.4 mW |
-| Scan chains | <= 1,024 flops | 4 x 1,019, shift simulated (`make tile-scan`) | 40 chains, longest 1,019, 653 on axi_clk, shift simulated (`make top-scan`) |
-| Clock slew at flops (TT) | <= 60 ps | 28.5 ps | 371 ps (16 of 7,563 pins over) |
-| AXI and core trees at crossings | within 30 ps, SS and FF | - | -85.0 ps at SS on the routed top (`make top-clock-match`), -18.4 ps after the tree |
-| Register file | report area and read slack | 2,117.5 um2; read +472.9 ps SS, +37.7 ps FF (`make tile-regfile`) | - |
-| Mutants caught | 85% of 30, 70% of 20 control | 100%, 100% | 90%, 90% (CI run of commit 6f2efd4) |
-| Coverage, lines and branches | 90% | 100%, 100% | 99.8%, 99.7% (CI run of commit 6f2efd4) |
+| Routing layers | tile M1-M6, top M1-M7 | M2-M6, 0 router violations | M2-M7, clocks M5-M7, 0 router violations |
+| DRC, LVS | clean | pass, pass | pass (382 of 1,908 windows drawn), pass |
+| Slew, capacitance | Liberty limits | pass | 37 pins over 320 ps at SS, worst 476 ps (`torino_acq:electrical`) |
+| SLVT share | <= 35% | 15.4% (`make tile-slvt`) | 13.9% (`make top-slvt`) |
+| Static IR drop | tile 1.0%, top 2.0% | 0.43% at 16.56 mW | 1.04% at 219.9 mW |
+| Scan chains | <= 1,024 flops | 5, longest 942, shift simulated (`make tile-scan`) | 48, longest 991, 660 on `axi_clk`, shift simulated (`make top-scan`) |
+| Clock slew at flops (TT) | <= 60 ps | 35.1 ps | 47.1 ps |
+| Port skew | <= 44.45 ps | 22.8 ps | 36.3 ps |
+| AXI and core trees at crossings | within 30 ps, SS and FF | - | -36.5 ps at SS on the routed top (`make top-clock-match`), -16.7 ps at global route |
+| Register file | report area and read slack | 2,483.5 um2; read +491.9 ps SS, +31.0 ps FF (`make tile-regfile`) | - |
+| Mutants caught | 85% of 30, 70% of 20 control | 100%, 100% | 100%, 95% |
+| Coverage, lines and branches | 90% | 100%, 100% | 99.8%, 99.7% |
 
 ## Status
 
 Closed at this commit:
 
-- Specification, interface, floorplan plan, design review and integration
-  notes in `doc/`. `TAPS` is 68, set from the first synthesis.
-- RTL freeze, declared in the specification: the RTL of commit c239c32.
+- `TAPS` is 80, the top of its range and the value nearest the planned
+  size. The specification gives the measured sizes: 20,132 cells a tile
+  and 42,986 for the top's own logic at synthesis, 204,042 at both levels.
+  A search takes 68,262 cycles on the top bench's workload.
+- Registered handshake outputs: each port reset is registered once, the
+  logic is reset from that copy, and every handshake output and core event
+  register is a flop whose next state the raw port reset clears. No path
+  runs from an input port to an output port. Window reads carry a tag bit
+  and are judged at their address edge, and strobes during a core reset are
+  refused and flagged. The top bench's runs `reset_edges` and
+  `reset_packets` cover design review rows A1 to A6.
+- RTL freeze, declared in the specification: the RTL of commit 3468658.
   Later RTL changes need a reason from a report, a review finding or a
   failing test.
-- Reference model, RTL of both levels, and both testbenches passing, with
-  the search-time figure printed by the workload run.
-- Tile: routed to GDS through an ECO and a Vt-swap stage on the routed
-  database, timing views written one corner a session, SIGNOFF PASS on
-  `acq_tile_13`. The scan shift simulation, register-file report, SLVT
-  share and tile power checks pass on its final database.
-- Top: routed to GDS (`torino_acq_07`) and through a whole `signoff` run.
-  Design, bench, coverage, mutants, equivalence, rtl, gate-level runs,
-  placement, grid, macros, routing, DRC, LVS, power, IR drop, corners, sdc,
-  constrained, exceptions and levels pass. The scan shift simulation of all
-  40 chains and the SLVT share pass, and flat timing across both levels
-  meets every boundary between them.
-- The top's constant outputs (`res_tdata[63:51]` and the low response
-  bits) and the scan inputs into the tiles are listed with their reasons in
-  `signoff/torino_acq.toml`; structure and crossings pass on `torino_acq_07`
-  in a run of `signoff run --only structure,crossings`, made after the
-  whole run.
+- Tile: SIGNOFF PASS on `acq_tile_14` (108.594 x 68.04 um, 7,388.7 um2,
+  under the 7,750 um2 goal). Scan shift simulation (5 chains, longest 942),
+  register-file report, SLVT share and tile power pass on its final
+  database. Its LEF and Liberty views are committed in `views/` and checked
+  by the `rebuilt` table.
+- Top: routed to GDS on run `torino_acq_08` (524.88 x 349.92 um, derived
+  from the tile's abstract). In its whole `signoff` run, slack, clocks,
+  design, bench, coverage, mutants, equivalence, rtl, placement, grid,
+  macros, routing, DRC, LVS, power, IR drop, corners, sdc, constrained,
+  exceptions, levels and goals pass. The scan shift simulation of all 48
+  chains and the SLVT share pass. The tree took 1,891 hold buffers (4,323
+  on run 07) and the ECO 290.
 - The project's own checks, each of which `make check-bad-inputs` runs on a
-  bad input and sees fail (9 of 9 caught).
+  bad input and sees fail (9 of 9 caught, on the databases of this
+  session's runs).
+- Hand-off: `make handoff HANDOFF_RUN=... HANDOFF_TILE_RUN=...` writes the
+  top GDS and LEF, Liberty views of both levels at SS, TT and FF, netlists,
+  SPEF, SDC and the register-file report with a manifest
+  (`scripts/handoff.mk`). It has been tried on the previous session's databases only; the views of a signed-off run are not written yet, and the top's LEF and Liberty are not committed.
 - CI (`make ci`): lock, model tests, design, bench, coverage and mutants at
   both levels, the four-state run, and both levels through global placement
   with floorplan checks and early sign-off.
 
 Open (each is listed in `signoff/pending`):
 
-- The top is not signed off (SIGNOFF FAIL on the stale pending rows of that
-  run, which are now removed, and open on the items below).
-- Slack: the ready outputs `ks_ready`, `s_axil_awready`, `s_axil_wready` and
-  `s_axil_arready` are cleared from their port resets by a gate, as the
-  specification requires, and that path cannot meet the locked port
-  budgets (-103.6 ps). The AXI4-Lite budgets alone (890 ps in, 890 ps out)
-  exceed the 1,778 ps period before any gate. 28 keystream inputs miss by
-  22.7 ps, because their capture flops are clocked 136 ps after the mean
-  and took hold buffers.
-- Clocks: port-register skew up to 136 ps (limit 44.5 ps) and clock slew up
-  to 371 ps at TT on 16 flops. Electrical: slew up to 454 ps at SS on 93
-  pins after the ECO's fresh route, which has no slew repair.
-- Crossing clock match (`make top-clock-match`): the AXI tree is 85 ps
-  late against the core tree at the crossing flops on the routed top
-  (limit 30 ps), though within 18.4 ps after the tree.
-- Flat timing fails only on the ready outputs and the keystream inputs.
-- The tiles' clock taps leave three tiles 44 to 119 ps late against their
-  target after the tree. Flat timing absorbs it.
-- The top's database of `torino_acq_07` was built on the tile's views of
-  `acq_tile_11`, which have the final tile's footprint and pins; `make`
-  rebuilds it on the final views.
-- The tile has 17,299 cells at 68 taps since the read selects were decoded,
-  well below the planned 26,000, and both levels hold 169,592 cells against
-  the planned 223,000. `TAPS` was set on the first synthesis and has not
-  been revisited.
+- Slew: 37 pins over the 320 ps limit at SS after the ECO's fresh route,
+  worst 476 ps. The ECO's design repair judges slew from its own estimates
+  and mended 8 of 45.
+- Gate-level runs: `reset_edges` fails from seed 2 on the synthesized and
+  the final netlist (`KS_SLOTS` reads 0 after a minimum core reset). The RTL
+  bench fails the same way with that random initial state
+  (`+verilator+rand+reset+2 +verilator+seed+2`), so some state that no reset
+  clears, in the design or in the bench, decides it. The cause is not found.
+- Crossing clock match (`make top-clock-match`): -36.5 ps at SS on the
+  routed top against 30 ps (-85.0 ps on run 07).
+- Flat timing (`make top-flat-timing`): -14.8 ps of setup at SS from
+  `res_tready` into the result stream's clock-gate enable, and -2.9 ps of
+  hold at FF on chain hop 1 to 2. Three tiles' clock pins were 27 to 42 ps
+  late against their target after the tree.
+- Design review rows A7 and A8, found by reading the interface document
+  against the RTL: KS_CLEAR during a search can overwrite the running
+  search's keystream slot, and `cap_ready` rises for one cycle when ARM
+  meets the start of a search. `make top-known-misses` fails on both with
+  the frozen RTL and passes on a corrected copy. The fix needs an RTL change
+  and a new top run.
+- Mutants: one control mutant survives at the top (the peak enable of pair
+  0 stuck on during ABORT). `tb/README.rst` gives the reason no behaviour
+  that the specification defines can expose it.
+- Release 1.0 has not been cut: it needs a whole `make signoff` from a
+  clean checkout with both levels signed off.
 
 ## Layout of the repository
 
@@ -113,8 +132,9 @@ Open (each is listed in `signoff/pending`):
 | `tests/` | vector generators and the generated vectors (`tests/cases/`) |
 | `constraints/` | SDC by level and mode |
 | `flow/` | ORFS configurations, Tcl hooks and Python floorplan generators |
-| `scripts/` | the project's own checks |
+| `scripts/` | the project's own checks, hand-off and known-miss targets |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
+| `views/` | the tile's committed LEF and Liberty views (generated) |
 | `runs/` | table of runs, run records and layout pictures |
 
 ## Tools
@@ -133,4 +153,6 @@ and does not contain.
 | `make tile` | tile from RTL to GDS and abstract views, with the ECO and Vt-swap stages |
 | `make top` | top from RTL to GDS, using the tile's views |
 | `make signoff` | both levels from a clean checkout to GDS, then `signoff` and the project's scripts |
+| `make handoff` | the hand-off views of one run of each level, with their manifest |
+| `make top-known-misses` | the bench run for open RTL findings (fails while they are open) |
 | `make check-bad-inputs` | each project check on a bad input of its own, which it must reject (needs the flow's databases) |
