@@ -48,4 +48,4 @@ torino_acq_08,top,cts,-131.2,-302.8,10.0,,,,1891,"port, macro and tile branches;
 torino_acq_08,top,grt,-10.6,-10.6,10.0,0,,,685,"one endpoint (window gate enable); clock match -16.7 SS, -12.1 FF"
 torino_acq_08,top,eco,8.7,0.0,5.7,0,0,,290,ECO with design repair first; 37 of 45 slew violations left
 torino_acq_08,top,eco_vt,8.7,0.0,5.7,0,0,,,no swap needed
-torino_acq_08,top,signoff,8.7,,5.7,0,0,6928,,OPEN/FAIL: slew 37 pins; gatesim reset_edges seed 2; clock match -36.5 ps; flat timing -14.8/-2.9 ps
+torino_acq_08,top,signoff,8.7,,5.7,0,0,6928,,SIGNOFF OPEN: slew 37 pins; gatesim reset_edges seed 2; project checks: clock match -36.5 ps; flat timing -14.8/-2.9 ps

@@ -84,7 +84,14 @@ slew 47.1 ps at TT, port skew 36.3 ps, clock latency 441.4 ps (core) and
 power is assumed), static IR drop 1.04%, 0 router and DRC violations,
 coverage 99.8% of lines and 99.7% of branches, mutants 100% and 95%.
 
-@@SIGNOFF2@@
+With the figures recorded and the stale pending rows removed, a second whole
+run on the same database gave::
+
+    OPEN  electrical   7 of 13 items passed, 248 s
+    OPEN  gatesim      14 of 16 items passed, 312 s
+    PASS  drc          3 of 3 items passed, 1928 s
+    PASS  record       15 of 15 items passed, 0 s
+    SIGNOFF OPEN torino_acq (not signed off): 28 passed; open: gatesim, electrical; not applicable: frozen, antenna, rebuilt, faults
 
 Project scripts on the final database:
 

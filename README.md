@@ -8,10 +8,11 @@ hardened on ASAP7 at 1.125 GHz as eight correlator tiles (`acq_tile`, 80
 taps each) under the top `torino_acq`, which holds the 12 SRAMs.
 
 The design is not signed off. The tile `acq_tile` is (SIGNOFF PASS, run
-`acq_tile_14`). The top `torino_acq` is routed and meets setup, hold, clock
-and port-skew sign-off on run `torino_acq_08`, but it is open on slew at 37
-pins, a gate-level reset run, the crossing clock match and flat timing.
-See [Status](#status).
+`acq_tile_14`). The top `torino_acq` gives SIGNOFF OPEN on run
+`torino_acq_08`: 28 checks pass, setup, hold, clocks, DRC and LVS among
+them, and slew at 37 pins and one gate-level reset run are open. The
+project's crossing clock match and flat timing also miss. See
+[Status](#status).
 
 ![Routed torino_acq, run torino_acq_08](runs/torino_acq/torino_acq_08_final.png)
 
@@ -76,10 +77,10 @@ Closed at this commit:
   database. Its LEF and Liberty views are committed in `views/` and checked
   by the `rebuilt` table.
 - Top: routed to GDS on run `torino_acq_08` (524.88 x 349.92 um, derived
-  from the tile's abstract). In its whole `signoff` run, slack, clocks,
+  from the tile's abstract), SIGNOFF OPEN. In its whole `signoff` run, slack, clocks,
   design, bench, coverage, mutants, equivalence, rtl, placement, grid,
   macros, routing, DRC, LVS, power, IR drop, corners, sdc, constrained,
-  exceptions, levels and goals pass. The scan shift simulation of all 48
+  exceptions, levels, goals and record pass. The scan shift simulation of all 48
   chains and the SLVT share pass. The tree took 1,891 hold buffers (4,323
   on run 07) and the ECO 290.
 - The project's own checks, each of which `make check-bad-inputs` runs on a
