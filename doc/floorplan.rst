@@ -179,6 +179,19 @@ The registers of each spine stage have one driver and one load each, up to
 clock gate and registers are packed together after global placement, so
 that one small gated tree clocks them.
 
+Every SRAM, tile and port-register group has a clock branch of its own,
+aimed at the tree step on the placement estimate. Between the tiles only
+the 12 um channels and the 4 um gap along the west strip carry wires below
+M7, and the global router takes some branch wires through them on long
+detours: on ``torino_acq_12`` tile 1's branch ran 280 um of wire for 100 um
+of distance, and its clock pin landed 131 ps after its aim on the
+global-route estimate. Each branch's repeaters are therefore kept out of the
+blocks and legalized before the branch is measured, and the global-route
+step aims every branch again on its own estimate before its repairs, by the
+branch's extra buffers, the size of its repeaters and the Vt of its sink
+buffer. On the trial ``torino_acq_13`` that took the worst branch from
+115.6 ps to 14.6 ps off, and every tile clock pin to within 9.7 ps.
+
 Port budgets of the top count from the mean clock arrival at the port
 registers:
 
