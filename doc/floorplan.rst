@@ -157,10 +157,10 @@ does. A view's clock-to-output arc comes from the tile's late path, and its
 hold checks carry no derate of the tile's own clock tree (about 146 ps at FF,
 so 7.3 ps at 5%). On the tree-step estimate of ``torino_acq_11`` the flat
 session read the func hops 10 to 16 ps worse than the views
-(``make top-chain-hops``). The top's hold repair therefore asks
-``TILE_HOLD_MARGIN`` more on every path into a tile pin, given as hold
-uncertainty on the tiles' clock pins. It stands at 15 ps until the table is
-read on sign-off data.
+(``make top-chain-hops``), and on the extraction of ``torino_acq_12`` 12 of
+the 14 func hops 15.9 to 20.0 ps worse. The top's hold repair therefore asks
+``TILE_HOLD_MARGIN`` = 20 ps more on every path into a tile pin, given as
+hold uncertainty on the tiles' clock pins.
 
 Clock tree
 ----------
