@@ -72,3 +72,10 @@ torino_acq_11,top,route,,,,,0,,,85 min beside the trial
 torino_acq_11,top,eco,-1243.5,-15187.8,-6.7,,,,335,"fresh route: 228 slew and 40 capacitance violations, spine A load stage 0 to data_out; Vt step stopped on its check; no sign-off"
 torino_acq_12,top,cts,-25.8,,6.7,,,,1947,"trial: leaves with buffer loads split too (78 split, 238 moved); flop clock slew 30.1 ps TT (estimate)"
 torino_acq_12,top,grt,-15.2,-25.8,-21.5,0,,,,"trial: 1,035 hold endpoints up to -57.6 ps before repair; repair stopped at tile 1 ctl_in[17]"
+acq_tile_17,tile,signoff,7.9,,3.6,0,0,4052,,"SIGNOFF PASS; acq_tile_16 again from the ECO on with the ECO scripts of commit 139047d; views byte-identical"
+torino_acq_12,top,route,,,,,0,,,"76 min, 19.6 GB, 0 violations"
+torino_acq_12,top,eco,11.5,,-30.5,,,,32,"extraction before repair (hold with the tile margin); kept 50,687 of 52,774 nets' wires; detailed route stopped on DRT-1231 after 45 min"
+torino_acq_12,top,eco_vt,11.5,,-22.1,,,,,"routed database without the ECO: 2 hold and 1 slew Vt swaps"
+torino_acq_12,top,signoff,11.5,,-22.1,,0,7271,,"SIGNOFF FAIL: hold 138 endpoints at FF; slew 333.4 ps on tile 1's clock branch; core port skew 46.05 ps; levels and record pass when run again after the tile's sign-off; clock slew 31.7 ps TT passes"
+torino_acq_13,top,cts,-25.8,-54.0,6.7,,,,1869,"trial on run 12's placement: branch repeaters kept out of blocks and legalized before each pass; branches within 10.2 ps"
+torino_acq_13,top,grt,-64.7,,10.0,0,,,,"trial: branches aimed again on the global-route estimate, worst 115.6 ps to 14.6 ps off; 999 hold endpoints repaired; setup at the window gate's enable; 41 min"

@@ -9,16 +9,20 @@ taps each) under the top `torino_acq`, which holds the 12 SRAMs.
 
 The design is not signed off. The tile `acq_tile` is (SIGNOFF PASS, run
 `acq_tile_15`, built from the committed scripts and rebuilt with the same
-figures on a new machine). The top `torino_acq` gave SIGNOFF FAIL on run
-`torino_acq_09`, on one gated clock branch of the load spine (hold -5.9 ps
-at FF, clock slew 170.6 ps at TT) and 8 pins up to 5 ps over the slew limit
-at FF. The clock tree has been reworked since (run `torino_acq_11`), and the
-top has not been through sign-off with it. See [Status](#status). Release
-1.0 has not been cut.
+figures and views as `acq_tile_16` and `acq_tile_17`). The top `torino_acq`
+gave SIGNOFF FAIL on run `torino_acq_12`, the first whole sign-off with the
+reworked clock tree: the clock-pin slew at TT now passes (31.7 ps against
+60 ps; run 09: 170.6 ps). That run's ECO stopped on a router error, so its
+routed database went to sign-off without the ECO's repair, and hold at FF
+misses by up to 22.1 ps on 138 endpoints, one clock-branch pin is 13.4 ps
+over the slew limit at SS, and the core port registers' clock skew is
+46.05 ps against 44.45 ps. The flow has been changed at each cause since
+(see [Status](#status)); no run has yet been made with those changes from
+placement to sign-off. Release 1.0 has not been cut.
 
-![Routed torino_acq, run torino_acq_09](runs/torino_acq/torino_acq_09_final.png)
+![Routed torino_acq, run torino_acq_12](runs/torino_acq/torino_acq_12_final.png)
 
-The routed top of run `torino_acq_09` (524.88 x 349.92 um): standard cells
+The routed top of run `torino_acq_12` (524.88 x 349.92 um): standard cells
 by density, the eight tiles, the three SRAM kinds, the clock nets and the
 keep-out.
 
@@ -26,33 +30,35 @@ keep-out.
 
 Figures name the run that made them. The tile's come from the whole
 `signoff` run on `acq_tile_15` (RTL of commit 3468658, scripts of commit
-d0b6d61; record in `runs/acq_tile/acq_tile_15.rst`). The top's come from the
-whole `signoff` run on `torino_acq_09` (RTL of commit 698d576, the tile
-views of `acq_tile_15`, flow scripts of commit d29d824 to the route and of
-commit 6d6c1d9 from the ECO on, bench of commit 61d1332; record in
-`runs/torino_acq/torino_acq_09.rst`) and the project's scripts on it.
-Both records give the figures in `runs/signoff.csv`. CI passed on commit
-b85faed; the commits after it add the tile hold margin to the ECO script
-and change documents.
+d0b6d61; record in `runs/acq_tile/acq_tile_15.rst`), which the rebuilds
+`acq_tile_16` and `acq_tile_17` repeat. The top's come from the whole
+`signoff` run on `torino_acq_12` (RTL of commit 698d576, the tile views of
+`acq_tile_15`, tree and global route with the scripts of commit b85faed,
+route, Vt step and final stage with those of commit 139047d, no ECO; record
+in `runs/torino_acq/torino_acq_12.rst`), with `levels`, `power`, `ir` and
+`record` run again after the tile's own sign-off, and the project's scripts
+on it. The records give the figures in `runs/signoff.csv`. CI passed on
+commit 0ac7662; the commits after it change the ECO's routing, the tile
+hold margin and documents.
 
-| Target | Requirement | Tile (`acq_tile_15`, signoff) | Top (`torino_acq_09`, signoff) |
+| Target | Requirement | Tile (`acq_tile_15`, signoff) | Top (`torino_acq_12`, signoff) |
 |---|---|---|---|
-| Core clock at SS, setup | 889 ps, WNS >= 0 | +7.9 ps | +7.2 ps (flat timing across both levels: -22.8 ps, `make top-flat-timing`) |
-| Hold | >= 0 | +3.6 ps (FF) | -5.9 ps (FF), 23 endpoints, 20.1 ps in all |
+| Core clock at SS, setup | 889 ps, WNS >= 0 | +7.9 ps | +11.5 ps (flat timing across both levels: -19.5 ps, tile 1's clock late, `make top-flat-timing`) |
+| Hold | >= 0 | +3.6 ps (FF) | -22.1 ps (FF), 138 endpoints, 0.85 ns in all (no ECO) |
 | Search time | <= 95,000 cycles | - | 68,262 cycles (top bench workload) |
-| Cells | planned sizes corrected to measured counts | 20,132 synthesized, 22,254 placed | 43,917 synthesized, 49,340 placed |
-| Cells at both levels | about 223,000 planned | 8 tiles | 204,973 synthesized, 227,372 placed (8 x the tile plus the top's own; placed cells are the final netlist's cells, repair and clock buffers included, tap and fill cells not) |
+| Cells | planned sizes corrected to measured counts | 20,132 synthesized, 22,254 placed | 43,917 synthesized, 50,747 placed |
+| Cells at both levels | about 223,000 planned | 8 tiles | 204,973 synthesized, 228,779 placed (8 x the tile plus the top's own; placed cells are the final netlist's cells, repair and clock buffers included, tap and fill cells not) |
 | Die | tile <= 7,750 um2, top about 525 x 350 um | 108.594 x 68.04 um (7,388.7 um2) | 524.88 x 349.92 um |
 | Tile utilization | 54% | 58.2% routed (54% at synthesis) | - |
 | Routing layers | tile M1-M6, top M1-M7 | M2-M6, 0 router violations | M2-M7, clocks M5-M7, 0 router violations |
 | DRC, LVS | clean | pass, pass | pass (0 violations), pass |
-| Slew, capacitance | Liberty limits | pass | 8 pins at FF up to 325 ps against 320 ps (run 08: 37 pins at SS up to 476 ps) |
-| SLVT share | <= 35% | 15.0% (`make tile-slvt`) | 15.0% (`make top-slvt`) |
-| Static IR drop | tile 1.0%, top 2.0% | 0.42% at 16.47 mW | 0.70% at 219.4 mW (SRAM power assumed) |
+| Slew, capacitance | Liberty limits | pass | 1 pin at SS, 333.4 ps against 320 ps (tile 1's clock branch) |
+| SLVT share | <= 35% | 15.0% (`make tile-slvt`) | 14.3% (`make top-slvt`) |
+| Static IR drop | tile 1.0%, top 2.0% | 0.42% at 16.47 mW | 0.74% at 219.3 mW (SRAM power assumed) |
 | Scan chains | <= 1,024 flops | 5, longest 942, shift simulated (`make tile-scan`) | 48, longest 991, 660 on `axi_clk`, shift simulated (`make top-scan`) |
-| Clock slew at flops (TT) | <= 60 ps | 34.8 ps | 170.6 ps on one gated branch of the load spine, 71 pins over |
-| Port skew | <= 44.45 ps | 22.7 ps | 35.1 ps (core), 8.0 ps (AXI) |
-| AXI and core trees at crossings | within 30 ps, SS and FF | - | +2.4 ps at SS, +8.5 ps at FF (run 08: -36.5 ps at SS) (`make top-clock-match`) |
+| Clock slew at flops (TT) | <= 60 ps | 34.8 ps | 31.7 ps (run 09: 170.6 ps) |
+| Port skew | <= 44.45 ps | 22.7 ps | 46.05 ps (core, SS), 9.7 ps (AXI) |
+| AXI and core trees at crossings | within 30 ps, SS and FF | - | -15.1 ps at SS, +7.2 ps at FF (`make top-clock-match`) |
 | Register file | report area and read slack | 2,483.3 um2; read +491.9 ps SS, +31.0 ps FF (`make tile-regfile`) | - |
 | Mutants caught | 85% of 30, 70% of 20 control | 100%, 100% | 100%, 85% (98 and 101 proved equivalent, 104 caught by `make top-bank-checks`) |
 | Coverage, lines and branches | 90% | 100%, 100% | 99.8%, 99.7% |
@@ -80,65 +86,61 @@ Closed at this commit:
   hold (it refuses a bind); mutants 98 and 101 are proved equivalent
   (`make top-mutant-proofs`).
 - Tile: SIGNOFF PASS on `acq_tile_15`, the tile that `make tile` builds
-  from the committed scripts. Rebuilt from commit 0f0ce2a on a new machine,
-  it gave SIGNOFF PASS with the same figures, and its scan shift,
-  register-file, SLVT, power, four-state, bank-check and mutant-proof
-  scripts pass. Its views are in `views/`, checked by the `rebuilt` table.
-- Top clock tree (run `torino_acq_11` and trial `torino_acq_12`): each spine
-  stage is packed with its clock gate after global placement (the stage-0
-  registers of the spine B load bus lay over 69 x 157 um and now sit in a
-  9.9 um square); leaf clusters are bounded to 16 sinks and 30 um; clock
+  from the committed scripts. Rebuilt on a new machine (`acq_tile_16`) and
+  again from the ECO on with the ECO scripts of commit 139047d
+  (`acq_tile_17`), it gave SIGNOFF PASS with the same figures and
+  byte-identical views, and its scan shift, register-file, SLVT, power,
+  four-state, bank-check and mutant-proof scripts pass. Its views are in
+  `views/`, checked by the `rebuilt` table.
+- Top clock-pin slew: each spine stage is packed with its clock gate after
+  global placement; leaf clusters are bounded to 16 sinks and 30 um; clock
   nets whose loads span over 40 um are split by a twin buffer and each leaf
-  buffer is moved to its loads. The tree step's worst flop clock-pin slew at
-  TT is 30.1 ps on the trial's estimate (run 10: 194 ps; limit 60 ps, aim
-  48 ps), and `make top-clock-slew` checks it at the tree step, at global
-  route and on the final extraction. Design repair now runs before setup
-  repair at the tree step: worst setup after the tree -25.8 ps on the trial
-  (run 09: -144.8 ps, the unbuffered enable of the window gate, which the
-  builder had moved 323 um). Every SRAM and tile branch lands within 8.4 ps
-  of its aim.
+  buffer is moved to its loads. Sign-off on `torino_acq_12` reads 31.7 ps
+  at TT against 60 ps (run 09: 170.6 ps), and `make top-clock-slew` checks
+  the tree step, the global route and the final extraction.
+- Tile hold margin: on the extraction of `torino_acq_12`, `make
+  top-chain-hops` read 12 of the 14 func chain hops 15.9 to 20.0 ps worse
+  flat than through the tiles' Liberty views; `TILE_HOLD_MARGIN` is now
+  20 ps (was 15).
 - Flat timing counts port delays from the top's own registers, as the top's
   sign-off does; `make top-chain-hops` tabulates hold on every chain hop
   with the tiles as views and as netlists.
 - Each stage records its peak memory beside its time, and `make signoff`
   records each step's largest process and the machine's peak.
 - `signoff/pending` lists every failure of the last whole sign-off run
-  (`torino_acq_09`), so its verdict reads OPEN.
+  (`torino_acq_12`), so its verdict reads OPEN.
 
 Open:
 
-- Top sign-off since the tree changes: run `torino_acq_11` was routed with
-  0 violations, but its ECO's fresh route left -1,243.5 ps of setup on paths
-  from the packed spine A load stage 0 through single INVx1 drivers, whose
-  cells had not moved, 228 slew and 40 capacitance violations, and its Vt
-  step stopped on its own check, so it has no final database and no
-  sign-off. The likely cause, not proven, is the crowding of spine A's
-  packed stages, output registers and hold buffers on some 15 um of the west
-  edge (record `runs/torino_acq/torino_acq_11.rst`).
-  The last whole sign-off is `torino_acq_09` (SIGNOFF FAIL: hold -5.9 ps at
-  FF on the load spine's stage 0, clock slew 170.6 ps at TT on that stage's
-  leaves, 8 pins up to 325 ps against 320 ps at FF); its failures stand in
+- Top sign-off. `torino_acq_12` gave SIGNOFF FAIL without its ECO, whose
+  detailed route stopped 45 minutes in on DRT-1231 (a register's scan
+  input without an access point beside a changed cell). Its misses:
+  hold -22.1 ps at FF on 138 feeder endpoints, one pin of tile 1's clock
+  branch at 333.4 ps against 320 ps at SS, core port skew 46.05 ps
+  against 44.45 ps; `levels` and `record` failed in the whole run, since
+  the rebuilt tile had not been signed off yet, and passed when run again
+  after it. `make top-flat-timing` fails (func setup -19.5 ps and hold
+  -30.0 ps, shift hold -29.8 ps), all on hops out of or into tile 1, whose
+  clock pin the global router's detour made late. These stand in
   `signoff/pending`.
-- Hold at global route: on run 11 and on the trial, 1,035 to 1,081
-  endpoints (spine A load stage 0, tile 1's `ctl_in`) missed hold by up to
-  58 to 86 ps on the global-route estimate after passing on the tree step's
-  placement estimate, and their repair took 39 minutes. On run 11 one cause
-  was a clock gate's clock net (fixed in commit b85faed); on the trial the
-  repair stopped at -21.5 ps on `g_tile[1].u_tile/ctl_in[17]` and the
-  difference is not yet traced.
-- Tile hold margin: `TILE_HOLD_MARGIN` is 15 ps. On the tree-step estimate
-  the flat session read the func chain hops 10 to 16 ps worse than the
-  tiles' views; the figure is to be read again from `make top-chain-hops`
-  on sign-off data. In shift mode sta gives no clock behind a clock gate
-  whose SE is held at 1, so the replica hops are not timed flat in `shift`.
-- Flat timing on sign-off data (`make top-flat-timing`): last run on
-  `torino_acq_09` (setup -22.8 ps, hold -7.4 ps), before the port-reference
-  change.
-- ECO reroute: the ECO still routes the whole top again (run 11: 99 minutes
-  and 22.4 GB beside the trial), and judges its repair on placement
-  estimates that the fresh route does not keep.
+- Changes since that run, none of them yet through a whole top run:
+  the clock branches are kept out of the blocks and aimed again on the
+  global-route estimate (trial `torino_acq_13`: worst branch 115.6 ps off
+  before, 14.6 ps after, tile pins within 9.7 ps, hold at global route
+  repaired to +10.0 ps); the spine packing moves the inverters between
+  stages, which had stayed 40 um away and made a -364.1 ps path on a fresh
+  global route; the ECO reroutes the row neighbours of changed cells and
+  retries on DRT-1231. A second ECO of `torino_acq_12` with that script was
+  killed by the out-of-memory killer at 20.6 GB while the run's sign-off
+  (17.3 GB) ran beside it; it is recorded as failed.
+- The window gate's enable (`u_bank.u_win_gate.u_icg/ENA`) read -64.7 ps
+  of setup after the trial's global-route repair (run 12: -15.2 ps); not
+  yet looked into.
+- ECO reroute: the ECO now keeps the wires of unchanged nets (run 12:
+  50,687 of 52,774 kept), but on the top it has not yet finished a route.
 - Release 1.0 (a whole `make signoff` from a clean checkout with both
-  levels signed off) has not been cut.
+  levels signed off) has not been cut. The next step is that run, started
+  early in a session.
 
 ## Layout of the repository
 
