@@ -38,8 +38,7 @@ route, Vt step and final stage with those of commit 139047d, no ECO; record
 in `runs/torino_acq/torino_acq_12.rst`), with `levels`, `power`, `ir` and
 `record` run again after the tile's own sign-off, and the project's scripts
 on it. The records give the figures in `runs/signoff.csv`. CI passed on
-commit 0ac7662; the commits after it change the ECO's routing, the tile
-hold margin and documents.
+commit 2e00346; the commit after it changes this sentence only.
 
 | Target | Requirement | Tile (`acq_tile_15`, signoff) | Top (`torino_acq_12`, signoff) |
 |---|---|---|---|
