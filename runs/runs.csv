@@ -79,3 +79,10 @@ torino_acq_12,top,eco_vt,11.5,,-22.1,,,,,"routed database without the ECO: 2 hol
 torino_acq_12,top,signoff,11.5,,-22.1,,0,7271,,"SIGNOFF FAIL: hold 138 endpoints at FF; slew 333.4 ps on tile 1's clock branch; core port skew 46.05 ps; levels and record pass when run again after the tile's sign-off; clock slew 31.7 ps TT passes"
 torino_acq_13,top,cts,-25.8,-54.0,6.7,,,,1869,"trial on run 12's placement: branch repeaters kept out of blocks and legalized before each pass; branches within 10.2 ps"
 torino_acq_13,top,grt,-64.7,,10.0,0,,,,"trial: branches aimed again on the global-route estimate, worst 115.6 ps to 14.6 ps off; 999 hold endpoints repaired; setup at the window gate's enable; 41 min"
+acq_tile_18,tile,signoff,7.9,,3.6,0,0,4052,,"SIGNOFF PASS; make signoff of commit 51085df from a clean clone; views byte-identical to the committed ones; 65 min to abstract"
+torino_acq_14,top,cts,-30.4,-51.1,8.7,,,,2062,"make signoff of commit 51085df from a clean clone; branches within -9.8 to +7.5 ps; flop clock slew 30.4 ps TT (estimate)"
+torino_acq_14,top,grt,-71.1,,1.5,0,,,316,"re-aim: 24 of 32 branches off (worst 65.5 ps) to 2 (tiles 2 and 6 at +12.5 and +11.2 ps); setup at the window gate's enable from rst_n; 44.7 min"
+torino_acq_14,top,route,,,,,0,,,"68.7 min, 18.8 GiB, 0 violations"
+torino_acq_14,top,eco,13.8,,-22.4,,,,,"extraction before repair (tile hold uncertainty 28 ps); DRT-1231 at the third pass, then the same-session route from the guides stalled at 1,240 violations; stopped at 126 min"
+torino_acq_14,top,eco_vt,13.8,,-22.4,,,,,"routed database without the ECO: 9 hold Vt swaps"
+torino_acq_14,top,signoff,13.8,,-22.4,,0,7284,,"SIGNOFF FAIL: hold 109 endpoints at FF (feeder), 27 at TT; clocks and electrical pass but for their stale pending rows; record (run 12's figures); flat timing: setup passes, every chain hop holds by 26.2 ps or more, hold -22.4/-8.8 ps on the top's own paths"

@@ -12,15 +12,15 @@ acq_tile,synth_cells,20132
 acq_tile,timed_endpoints,23951
 acq_tile,wire_length_um,179958
 torino_acq,bench_search_cycles,68262
-torino_acq,cell_area_um2,7270.96
+torino_acq,cell_area_um2,7283.61
 torino_acq,core_area_um2,181781
 torino_acq,die_area_um2,183666
 torino_acq,excepted_endpoints,96
 torino_acq,exceptions,6
-torino_acq,hold_slack_ns,-0.022079
+torino_acq,hold_slack_ns,-0.022406
 torino_acq,period_ns,0.889000
-torino_acq,power_mw,219.280
-torino_acq,setup_slack_ns,0.011531
+torino_acq,power_mw,219.414
+torino_acq,setup_slack_ns,0.013832
 torino_acq,synth_cells,43917
 torino_acq,timed_endpoints,37000
-torino_acq,wire_length_um,567815
+torino_acq,wire_length_um,554067
