@@ -81,7 +81,7 @@ their row neighbours; the ECO kept the wires of 49,348 nets and routed
 3,358 of 52,706.
 
 Its detailed route went from 10,117 violations to 1,240 in two passes and
-stopped at the start of the third, 43 minutes into the stage::
+stopped at the start of the third, about 56 minutes into the stage::
 
     [ERROR DRT-1231] Pin u_loader.g_nco\[6\].u_nco.phase_q\[13\]$_DFF_P_/SE does not have access point
 

@@ -37,7 +37,8 @@ clone up to its ECO, which was stopped (see the record), then the Vt step,
 final stage, the whole `signoff` run and the project's scripts on its
 routed database in the same clone (record in
 `runs/torino_acq/torino_acq_14.rst`). The records give the figures in
-`runs/signoff.csv`. CI passed on commit 51085df.
+`runs/signoff.csv`. CI passed on commits 51085df and 5e8476e; the commit
+after 5e8476e corrects one time in the record and changes this sentence.
 
 | Target | Requirement | Tile (`acq_tile_15`, signoff) | Top (`torino_acq_14`, signoff) |
 |---|---|---|---|
