@@ -7,11 +7,15 @@ the rest of the engine, and is routed on M1 to M7. The SoC sees only its pins,
 its supply straps and the keep-out at its north-east corner.
 
 Figures below name the run that made them. The top's come from run
-torino_acq_08, which is routed at 80 taps but not signed off. The tile's come
-from run acq_tile_14, which is signed off. The pin table is from run
-torino_acq_07 (68 taps, 495 x 330 um) and is kept until the hand-off LEF of
-a signed-off run replaces it. Figures that rest on the typical-only SRAM
-views or on the assumed SRAM power are marked as estimates.
+torino_acq_15, the whole ``make signoff`` of a clean checkout, which passed
+every check of the top's sign-off but its two records (the run's own
+figures were not yet recorded); the top is signed off once a clean run
+with those records repeats it. The tile's come from run
+acq_tile_15, which is signed off, and which acq_tile_19 repeats byte for
+byte. The pin table and the strap figures are read from the LEF that
+``make handoff`` wrote from run torino_acq_15. Figures that rest on the
+typical-only SRAM views or on the assumed SRAM power are marked as
+estimates.
 
 Instantiation
 -------------
@@ -23,17 +27,15 @@ Inside the macro the tiles are the instances ``g_tile[0].u_tile`` to
 ``g_tile[7].u_tile`` of ``acq_tile``, which is how they appear in the
 netlists, the SPEF and the GDS.
 
-Run torino_acq_08 is 524.88 x 349.92 um. The pins of run torino_acq_07
-(495 x 330 um) lay as follows. The sides and layers are the same on run
-torino_acq_08, and the stretches move with the larger die:
+Run torino_acq_15 is 524.88 x 349.92 um. Its pins lay as follows:
 
 =======  =====  =================  ====  ===================================
 Side     Layer  Stretch            Pins  Ports
 =======  =====  =================  ====  ===================================
 west     M4     y 96.2 to 147.8    141   clocks, resets, capture, AXI4-Lite,
                                          ``irq``
-south    M5     x 18.6 to 60.2     36    keystream
-south    M5     x 66.0 to 262.8    82    ``test_mode``, ``scan_en``,
+south    M5     x 18.6 to 59.4     36    keystream
+south    M5     x 65.2 to 292.0    98    ``test_mode``, ``scan_en``,
                                          ``scan_in``, ``scan_out``
 east     M4     y 180.7 to 279.3   67    result stream
 north    \-     \-                 0     none
@@ -59,10 +61,12 @@ crossings inside the block are plain timed paths of one core period, and the
 block is closed with both pins switching at the same instant. Any skew that
 the SoC leaves between the two pins adds directly to the block's own mismatch
 at its crossing registers, which the specification holds within 30 ps at SS
-and at FF. Run torino_acq_08 misses that match by itself (the core tree leads
-the AXI tree by 36.5 ps at SS at the crossing registers, 85.0 ps on run
-torino_acq_07), so it leaves the SoC no margin. The closing run will state
-the margin that remains.
+and at FF. On run torino_acq_15 the AXI tree arrives 3.1 ps after the core
+tree at SS and 18.6 ps before it at FF at the crossing registers (``make
+top-clock-match``; run torino_acq_08: 36.5 ps at SS). The skew that the SoC
+leaves between the pins adds to these figures, so the match holds while the
+``axi_clk`` pin switches no more than 11.4 ps before the ``core_clk`` pin
+(the FF figure) and no more than 26.9 ps after it (the SS figure).
 
 The block presents the following mean clock latency from its pins to its own
 registers. The SoC's tree must deliver each pin early by this latency for the
@@ -71,11 +75,11 @@ port budgets below to hold.
 =============  ========  ========  ========
 Clock          SS        TT        FF
 =============  ========  ========  ========
-``core_clk``   441.4 ps  334.4 ps  275.3 ps
-``axi_clk``    487.1 ps  367.1 ps  299.6 ps
+``core_clk``   509.0 ps  387.7 ps  321.1 ps
+``axi_clk``    535.0 ps  403.6 ps  329.6 ps
 =============  ========  ========  ========
 
-These are the sign-off figures of run torino_acq_08, which is not signed off.
+These are the sign-off figures of run torino_acq_15.
 They count the top's own registers, which include every port register, since
 no tile has a pin on the block's boundary.
 
@@ -135,9 +139,10 @@ Every port         all, in ``shift``                             \-      both   
 Note that the AXI4-Lite budgets in and out add up to 1,780 ps, more than the
 1,778 ps period. No path inside the block may therefore run from an input to
 an output. Every handshake output is driven by a register, and on run
-torino_acq_08 no path runs from an input port to an output port (run
-torino_acq_07 cleared its ready outputs through a gate from their port
-resets and missed by 103.6 ps at SS).
+torino_acq_15 no path runs from an input port to an output port: the top's
+timing models of that run have no combinational arc (run torino_acq_07
+cleared its ready outputs through a gate from their port resets and missed
+by 103.6 ps at SS).
 
 In ``func``, ``test_mode`` and ``scan_en`` must be held at 0, and setup into
 and out of the scan ports is not timed, because a scan flop ignores its scan
@@ -147,9 +152,9 @@ Power
 -----
 
 The supply pins are ``VDD`` and ``VSS``, as vertical M7 straps across the
-die. In run torino_acq_07 each net has 57 straps of 0.544 um, and a ``VDD``
-and ``VSS`` pair repeats every 8.64 um. The straps east of x 450 stop at the
-south edge of the keep-out. The SoC joins them from its own grid above M7. The block leaves
+die. In run torino_acq_15 each net has 61 straps of 0.544 um, and a ``VDD``
+and ``VSS`` pair repeats every 8.64 um. The straps east of x 479.88 stop at
+the south edge of the keep-out (y 304.85). The SoC joins them from its own grid above M7. The block leaves
 M8 and M9 free over its whole area.
 
 The requirements allow 3% of static IR drop on each rail inside the block.
@@ -160,8 +165,8 @@ the M7 straps is outside this share.
 ===============  =====  ==========  ========  ================
 Level            Limit  Power       IR drop   Run
 ===============  =====  ==========  ========  ================
-Tile, each       1.0%   16.6 mW     0.43%     acq_tile_14
-Top with tiles   2.0%   219.9 mW    1.04%     torino_acq_08
+Tile, each       1.0%   16.5 mW     0.42%     acq_tile_15
+Top with tiles   2.0%   219.4 mW    0.80%     torino_acq_15
 ===============  =====  ==========  ========  ================
 
 The tile's figure is its own draw in its testbench's workload. The top's
@@ -174,7 +179,7 @@ Keep-out
 --------
 
 The north-east corner of 45 x 45 um (x 479.88 to 524.88, y 304.92 to 349.92
-in run torino_acq_08) is kept for the SoC's process and temperature monitor. The
+in run torino_acq_15) is kept for the SoC's process and temperature monitor. The
 block has no cells, macros, signal, clock or supply wires in it, and no pins
 on its two edges. The LEF abstract obstructs M1 to M7 over the die except
 this corner, which is left open on every layer so that the monitor and its
@@ -200,9 +205,9 @@ Chains         Clock       Contents
 
 The scan flip-flops of the library have only an inverted output, so a chain
 can invert its data. Each chain's length and polarity must be read from the
-final netlist of the closing run. Run torino_acq_08 has 48 chains (5 a tile),
-45,274 flip-flops, the longest of 991 and the AXI chain of 660, and all 48
-shifted correctly in the project's own shift simulation.
+final netlist of the closing run. Run torino_acq_15 has 48 chains (5 a tile),
+45,277 flip-flops, the longest of 991 and the AXI chain of 660, and all 48
+shifted correctly in the project's own shift simulation (``make top-scan``).
 
 Views
 -----
@@ -242,8 +247,9 @@ corner, from the extracted parasitics, with propagated clocks. The arcs
 include the block's clock latency. They leave out input drivers and on-chip
 variation, so the SoC applies its own driver and derate exactly once (our
 sign-off uses 5%). The top's models read the tile's models of the same
-corner. In run torino_acq_07 no boundary path of the top passes an SRAM, so
-none of its arcs rests on the typical-only SRAM views.
+corner. In run torino_acq_15 no boundary path of the top passes an SRAM (the
+view script counts them at each corner), so none of its arcs rests on the
+typical-only SRAM views.
 
 The constraints as written source the SDC helper of the sign-off command,
 which computes the mean clock arrival and is not part of the hand-off. The

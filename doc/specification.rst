@@ -48,9 +48,9 @@ synthesizes to 20,132 cells (3,406 um2 of cells, 4,710 flip-flops). The
 top's own logic synthesizes to 43,917 cells with the RTL of commit 698d576
 (42,986 with that of commit 3468658), mostly in the bank, the peak unit, the
 feeder and the loader, against the planned 15,000. Both levels hold 204,973
-cells at synthesis and 227,372 after placement, repair and the tree (8 x
-22,254 in the tiles and 49,340 in the top, run torino_acq_09, tap and fill cells
-not counted). The following follow from ``TAPS`` and are derived in the RTL
+cells at synthesis and 229,453 in the final netlists (8 x 22,254 in the
+tiles and 51,421 in the top, run torino_acq_15, tap and fill cells not
+counted). The following follow from ``TAPS`` and are derived in the RTL
 package ``acq_pkg``:
 
 ========================  ==============================  ==============

@@ -86,3 +86,10 @@ torino_acq_14,top,route,,,,,0,,,"68.7 min, 18.8 GiB, 0 violations"
 torino_acq_14,top,eco,13.8,,-22.4,,,,,"extraction before repair (tile hold uncertainty 28 ps); DRT-1231 at the third pass, then the same-session route from the guides stalled at 1,240 violations; stopped at 126 min"
 torino_acq_14,top,eco_vt,13.8,,-22.4,,,,,"routed database without the ECO: 9 hold Vt swaps"
 torino_acq_14,top,signoff,13.8,,-22.4,,0,7284,,"SIGNOFF FAIL: hold 109 endpoints at FF (feeder), 27 at TT; clocks and electrical pass but for their stale pending rows; record (run 12's figures); flat timing: setup passes, every chain hop holds by 26.2 ps or more, hold -22.4/-8.8 ps on the top's own paths"
+acq_tile_19,tile,signoff,7.9,,3.6,0,0,4052,,"SIGNOFF PASS; make signoff of commit c133083 from a clean clone on a new machine; views byte-identical to the committed ones; 50 min to abstract"
+torino_acq_15,top,cts,-30.4,-51.1,8.7,,,,2062,"make signoff of commit c133083 from a clean clone; the same tree as run 14; flop clock slew 30.4 ps TT (estimate)"
+torino_acq_15,top,grt,-71.1,,1.5,0,,,316,"re-aim: 24 of 32 branches off (worst 65.5 ps) to 0 in five passes (worst 8.0 ps); setup at the window gate's enable from rst_n; 41.5 min"
+torino_acq_15,top,route,,,,,0,,,"62.3 min, 18.7 GiB, 0 violations"
+torino_acq_15,top,eco,21.1,,0.4,,0,,11,"before: +21.8/-21.8 ps, 108 endpoints; 760 cells changed; ECO_REROUTE=guides: every net routed again from the kept guides, 15,757 to 0 violations in 55 min; one round; 63.8 min, 20.8 GiB"
+torino_acq_15,top,eco_vt,21.1,,0.4,,,,,"no swap"
+torino_acq_15,top,signoff,21.1,,0.4,,0,7312,,"every check passes but slack (pending row with nothing under it) and record (run 14's hold figure); flat timing, scan, SLVT and clock match pass; hold TT +12.2 ps"

@@ -5,22 +5,22 @@ acq_tile,die_area_um2,7388.74
 acq_tile,excepted_endpoints,0
 acq_tile,exceptions,1
 acq_tile,hold_slack_ns,0.003567
-acq_tile,period_ns,0.889000
+acq_tile,period_ns,0.889
 acq_tile,power_mw,16.4676
 acq_tile,setup_slack_ns,0.007916
 acq_tile,synth_cells,20132
 acq_tile,timed_endpoints,23951
 acq_tile,wire_length_um,179958
 torino_acq,bench_search_cycles,68262
-torino_acq,cell_area_um2,7283.61
+torino_acq,cell_area_um2,7312.06
 torino_acq,core_area_um2,181781
 torino_acq,die_area_um2,183666
 torino_acq,excepted_endpoints,96
 torino_acq,exceptions,6
-torino_acq,hold_slack_ns,-0.022406
-torino_acq,period_ns,0.889000
-torino_acq,power_mw,219.414
-torino_acq,setup_slack_ns,0.013832
+torino_acq,hold_slack_ns,0.000447
+torino_acq,period_ns,0.889
+torino_acq,power_mw,219.409
+torino_acq,setup_slack_ns,0.021122
 torino_acq,synth_cells,43917
 torino_acq,timed_endpoints,37000
-torino_acq,wire_length_um,554067
+torino_acq,wire_length_um,554217

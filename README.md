@@ -7,22 +7,23 @@ Doppler bins, and streams the two strongest peaks of each bin. It is
 hardened on ASAP7 at 1.125 GHz as eight correlator tiles (`acq_tile`, 80
 taps each) under the top `torino_acq`, which holds the 12 SRAMs.
 
-The design is not signed off. The tile `acq_tile` is (SIGNOFF PASS, run
-`acq_tile_15`, and again as `acq_tile_18` in the whole `make signoff` of
-commit 51085df from a clean clone, with the same figures and byte-identical
-views). The top `torino_acq` gave SIGNOFF FAIL on run `torino_acq_14` of
-that `make signoff`: its clock-pin slew, clock skew at the ports and every
-slew and capacitance limit now pass, and what fails is hold at FF (-22.4 ps
-on 109 feeder endpoints, -7.6 ps at TT on 27), which the ECO repairs. The
-ECO's detailed route stopped on a router error (DRT-1231), as on run 12,
-and its route from the guides in the same session stalled, so the run was
-taken on from its routed database without the ECO's repair. The top's ECO
-now routes every net again from the kept guides in one call; that has not
-yet finished on the top. Release 1.0 has not been cut.
+The tile `acq_tile` is signed off (SIGNOFF PASS on `acq_tile_15`,
+reproduced with the same figures and byte-identical views as `acq_tile_19`
+in the whole `make signoff` of commit c133083 from a clean clone). In that
+same clean run the top `torino_acq` (`torino_acq_15`) passed every timing,
+clock, electrical, power, IR, routing, DRC and LVS check of its sign-off
+and every project script, flat timing across both levels included; its
+verdict was SIGNOFF FAIL only on two records that predated the run (a
+pending row with nothing left under it, and run 14's hold figure in
+`runs/signoff.csv`). Both records are renewed at this commit from the same
+final database, on which `signoff` then gives SIGNOFF PASS, with the
+release bars too (see Status).
+The top is not yet signed off by a whole `make signoff` from a clean
+checkout, and release 1.0 has not been cut.
 
-![Routed torino_acq, run torino_acq_14](runs/torino_acq/torino_acq_14_final.png)
+![Routed torino_acq, run torino_acq_15](runs/torino_acq/torino_acq_15_final.png)
 
-The routed top of run `torino_acq_14` (524.88 x 349.92 um): standard cells
+The routed top of run `torino_acq_15` (524.88 x 349.92 um): standard cells
 by density, the eight tiles, the three SRAM kinds, the clock nets and the
 keep-out.
 
@@ -30,34 +31,30 @@ keep-out.
 
 Figures name the run that made them. The tile's come from the whole
 `signoff` run on `acq_tile_15` (RTL of commit 3468658, scripts of commit
-d0b6d61; record in `runs/acq_tile/acq_tile_15.rst`), which `acq_tile_16`,
-`acq_tile_17` and `acq_tile_18` repeat. The top's come from run
-`torino_acq_14`: the whole `make signoff` of commit 51085df from a clean
-clone up to its ECO, which was stopped (see the record), then the Vt step,
-final stage, the whole `signoff` run and the project's scripts on its
-routed database in the same clone (record in
-`runs/torino_acq/torino_acq_14.rst`). The records give the figures in
-`runs/signoff.csv`. CI passed on commits 51085df and 5e8476e; the commit
-after 5e8476e corrects one time in the record and changes this sentence.
+d0b6d61; record in `runs/acq_tile/acq_tile_15.rst`), which `acq_tile_16`
+to `acq_tile_19` repeat. The top's come from run `torino_acq_15`, the
+whole `make signoff` of commit c133083 from a clean clone on a new machine
+(record in `runs/torino_acq/torino_acq_15.rst`). The records give the
+figures in `runs/signoff.csv`. CI passed on commit c133083.
 
-| Target | Requirement | Tile (`acq_tile_15`, signoff) | Top (`torino_acq_14`, signoff) |
+| Target | Requirement | Tile (`acq_tile_15`, signoff) | Top (`torino_acq_15`, signoff) |
 |---|---|---|---|
-| Core clock at SS, setup | 889 ps, WNS >= 0 | +7.9 ps | +13.8 ps (flat timing across both levels: +13.8 ps, `make top-flat-timing`) |
-| Hold | >= 0 | +3.6 ps (FF) | -22.4 ps (FF), 109 endpoints, 1.36 ns in all; -7.6 ps (TT), 27 endpoints (no ECO) |
+| Core clock at SS, setup | 889 ps, WNS >= 0 | +7.9 ps | +21.1 ps (flat timing across both levels: +21.1 ps, `make top-flat-timing`) |
+| Hold | >= 0 | +3.6 ps (FF) | +0.4 ps (FF), +12.2 ps (TT), +10.1 ps (SS); flat: +0.4 ps func, +4.4 ps shift (FF) |
 | Search time | <= 95,000 cycles | - | 68,262 cycles (top bench workload) |
-| Cells | planned sizes corrected to measured counts | 20,132 synthesized, 22,254 placed | 43,917 synthesized, 51,088 placed |
-| Cells at both levels | about 223,000 planned | 8 tiles | 204,973 synthesized, 229,120 placed (8 x the tile plus the top's own; placed cells are the final netlist's cells, repair and clock buffers included, tap and fill cells not) |
+| Cells | planned sizes corrected to measured counts | 20,132 synthesized, 22,254 placed | 43,917 synthesized, 51,421 in the final netlist |
+| Cells at both levels | about 223,000 planned | 8 tiles | 204,973 synthesized, 229,453 placed (8 x the tile plus the top's own; placed cells are the final netlist's cells, repair and clock buffers included, tap and fill cells not) |
 | Die | tile <= 7,750 um2, top about 525 x 350 um | 108.594 x 68.04 um (7,388.7 um2) | 524.88 x 349.92 um |
 | Tile utilization | 54% | 58.2% routed (54% at synthesis) | - |
 | Routing layers | tile M1-M6, top M1-M7 | M2-M6, 0 router violations | M2-M7, clocks M5-M7, 0 router violations |
 | DRC, LVS | clean | pass, pass | pass (0 violations), pass |
 | Slew, capacitance | Liberty limits | pass | pass |
-| SLVT share | <= 35% | 15.0% (`make tile-slvt`) | 14.2% (`make top-slvt`) |
-| Static IR drop | tile 1.0%, top 2.0% | 0.42% at 16.47 mW | 0.79% at 219.4 mW (SRAM power assumed) |
+| SLVT share | <= 35% | 15.0% (`make tile-slvt`) | 14.1% (`make top-slvt`) |
+| Static IR drop | tile 1.0%, top 2.0% | 0.42% at 16.47 mW | 0.80% at 219.4 mW (SRAM power assumed) |
 | Scan chains | <= 1,024 flops | 5, longest 942, shift simulated (`make tile-scan`) | 48, longest 991, 660 on `axi_clk`, shift simulated (`make top-scan`) |
-| Clock slew at flops (TT) | <= 60 ps | 34.8 ps | 30.6 ps (run 09: 170.6 ps) |
-| Port skew | <= 44.45 ps | 22.7 ps | 28.9 ps (core, SS), 9.7 ps (AXI) |
-| AXI and core trees at crossings | within 30 ps, SS and FF | - | AXI 0.6 ps ahead at SS, 21.9 ps ahead at FF (`make top-clock-match`) |
+| Clock slew at flops (TT) | <= 60 ps | 34.8 ps | 28.9 ps (run 09: 170.6 ps) |
+| Port skew | <= 44.45 ps | 22.7 ps | 24.4 ps (core, SS), 9.9 ps (AXI) |
+| AXI and core trees at crossings | within 30 ps, SS and FF | - | AXI 3.1 ps behind at SS, 18.6 ps ahead at FF (`make top-clock-match`) |
 | Register file | report area and read slack | 2,483.3 um2; read +491.9 ps SS, +31.0 ps FF (`make tile-regfile`) | - |
 | Mutants caught | 85% of 30, 70% of 20 control | 100%, 100% | 100%, 85% (98 and 101 proved equivalent, 104 caught by `make top-bank-checks`) |
 | Coverage, lines and branches | 90% | 100%, 100% | 99.8%, 99.7% |
@@ -86,16 +83,17 @@ Closed at this commit:
   (`make top-mutant-proofs`).
 - Tile: SIGNOFF PASS on `acq_tile_15`, the tile that `make tile` builds
   from the committed scripts. Rebuilt on a new machine (`acq_tile_16`),
-  again from the ECO on with the ECO scripts of commit 139047d
-  (`acq_tile_17`), and in the whole `make signoff` of commit 51085df from a
-  clean clone (`acq_tile_18`, 65 minutes to its abstract), it gave SIGNOFF
-  PASS with the same figures and byte-identical views, and its scan shift, register-file, SLVT, power,
-  four-state, bank-check and mutant-proof scripts pass. Its views are in
-  `views/`, checked by the `rebuilt` table.
+  again from the ECO on (`acq_tile_17`), and in the whole `make signoff`
+  of commits 51085df and c133083 from clean clones (`acq_tile_18`,
+  `acq_tile_19`: 50 minutes to its abstract), it gave SIGNOFF PASS with the
+  same figures and byte-identical views, and its scan shift, register-file,
+  SLVT, power, four-state, bank-check and mutant-proof scripts pass. Its
+  views are in `views/`, checked by the `rebuilt` table.
+  `signoff run signoff/acq_tile.toml --release` passes on `acq_tile_19`.
 - Top clock-pin slew: each spine stage is packed with its clock gate after
   global placement; leaf clusters are bounded to 16 sinks and 30 um; clock
   nets whose loads span over 40 um are split by a twin buffer and each leaf
-  buffer is moved to its loads. Sign-off on `torino_acq_14` reads 30.6 ps
+  buffer is moved to its loads. Sign-off on `torino_acq_15` reads 28.9 ps
   at TT against 60 ps (run 09: 170.6 ps), and `make top-clock-slew` checks
   the tree step, the global route and the final extraction.
 - Tile hold margin: on the extraction of `torino_acq_12`, `make
@@ -107,48 +105,51 @@ Closed at this commit:
   with the tiles as views and as netlists.
 - Each stage records its peak memory beside its time, and `make signoff`
   records each step's largest process and the machine's peak.
-- Top clock branches: aimed again on the global-route estimate, they
-  brought the top's `clocks` and `electrical` checks to pass on
-  `torino_acq_14` (run 12: core port skew 46.05 ps against 44.45 ps, one
-  clock-branch pin at 333.4 ps against 320 ps).
-- `signoff/pending` lists every failure of the last whole sign-off run
-  (`torino_acq_14`); the rows for `clocks` and `electrical`, under which
-  nothing fails any more, are removed.
+- Top clock branches: aimed again on the global-route estimate, taking a
+  buffer away or sizing the repeaters up once the Vt trim has no step
+  left; on `torino_acq_15` all 32 branches end within 8 ps of their aims
+  (run 14 left two tiles 11.2 and 12.5 ps late), and the core port skew is
+  24.4 ps at SS against 44.45 ps (run 12: 46.05 ps).
+- Top ECO: it keeps the guides of unchanged nets and routes every net again
+  in detail in one call (`ECO_REROUTE=guides`); a second round, when one is
+  needed, keeps the first round's wires, and the first round stands if the
+  router stops there on DRT-1231. On `torino_acq_15` it took hold at FF
+  from -21.8 ps to +0.4 ps in one round (63.8 minutes, 20.8 GiB, 0 router
+  violations), the first top ECO to finish; three earlier ones that kept
+  wires stopped on DRT-1231.
+- Top sign-off on `torino_acq_15`: every check passes but `slack` and
+  `record`, which failed on records that predated the run: the pending
+  row `torino_acq:slack` had nothing under it, and `runs/signoff.csv`
+  held run 14's hold slack. `make top-flat-timing`, `make top-scan`,
+  `make top-slvt` and `make top-clock-match` pass on it.
+- Records brought up to `torino_acq_15`: `signoff/pending` is empty, and
+  `runs/signoff.csv` holds the figures that `signoff run
+  signoff/torino_acq.toml --record` wrote on that run's final database
+  (SIGNOFF PASS, 29 passed). With them, `signoff run
+  signoff/torino_acq.toml --release` on that database gives SIGNOFF PASS
+  (30 passed), as does `signoff run signoff/acq_tile.toml --release` on
+  `acq_tile_19`. `make handoff` wrote all 25 hand-off files from these two
+  runs as a trial; the integration notes and the specification's cell
+  counts now give run 15's figures (pins, clock latencies and match, IR
+  drop, straps, scan chains).
 
 Open:
 
-- Top sign-off. `torino_acq_14` gave SIGNOFF FAIL. Hold misses at FF by
-  22.4 ps on 109 feeder endpoints and at TT by 7.6 ps on 27, since the
-  routed database went to sign-off without the ECO's repair; `clocks` and
-  `electrical` failed only because their pending rows had nothing under
-  them (now removed); `record` failed only because `runs/signoff.csv` still held run 12's
-  figures (now run 14's). These stand in `signoff/pending`.
-- ECO at the top. The ECO's detailed route stopped on DRT-1231 at the
-  router's third pass on `torino_acq_14`, the third top ECO in three that
-  kept the wires of unchanged nets, and the route from the guides that
-  followed in the same session kept the failed call's 1,240 violations
-  through 64 passes. The top ECO now keeps the guides of unchanged nets
-  and routes every net again in detail in one call (`ECO_REROUTE=guides`,
-  commits 796152f and 900f538), and DRT-1231 ends the stage. A trial of it
-  on run 14's routed database was killed by the out-of-memory killer at
-  18.7 GiB beside that run's sign-off (recorded as failed); it has not yet
-  finished.
-- `make top-flat-timing` fails on `torino_acq_14` on the top's own hold
-  misses (func -22.4 ps, shift -8.8 ps at FF); setup passes in both modes
-  and every chain hop between tiles holds by 26.2 ps or more at FF (run 12:
-  -30.0 ps into tile 1).
+- A whole `make signoff` from a clean checkout of this commit, whose
+  records now hold run 15's figures, has not been run; the top is signed
+  off only when it gives SIGNOFF PASS. It must repeat run 15's figures, so
+  no file that the flow reads has changed since commit c133083. Release
+  1.0 (`--release` at both levels on that run, `make handoff` from it, the
+  top's LEF and Liberty in `views/`, the README and integration notes
+  checked against it) follows it.
+- Hold at FF is met by 0.4 ps at the top (spine stage 0 inputs from the
+  sequencer): the ECO repairs to 10 ps on the extraction before its route,
+  and the fresh route took 9.6 ps of it.
 - The window gate's enable (`u_bank.u_win_gate.u_icg/ENA`) misses setup by
-  71.1 ps after the global route's repair on `torino_acq_14`: its data
-  comes from the core reset register through 10 buffers and a NAND2 across
-  the die. The route recovers it (setup +13.8 ps on the extraction), but
-  the global-route repair cannot.
-- Clock branches at global route: tiles 2 and 6 stayed 12.5 and 11.2 ps
-  late on run 14, since the Vt trim had no step left; commit 230de88 takes
-  a buffer away or sizes the repeaters up in that case, not yet run.
-- Release 1.0 (a whole `make signoff` from a clean checkout with both
-  levels signed off) has not been cut. The next step is a top run from
-  run 14's routed database through the new ECO and sign-off, then the
-  clean run again, started early in a session.
+  71.1 ps after the global route's repair on `torino_acq_15`, as on run
+  14: its data comes from the core reset register through 10 buffers and
+  a NAND2 across the die. The route recovers it (+21.1 ps after the route),
+  but the global-route repair cannot.
 
 ## Layout of the repository
 
