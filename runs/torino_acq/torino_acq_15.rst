@@ -179,7 +179,12 @@ The clean run itself stays SIGNOFF FAIL on those two items: a run from a
 commit cannot pass ``record`` when its figures move, so the release run is
 the next whole ``make signoff``, from the commit that holds these records;
 at a fixed thread count its figures should repeat these (the tile's have,
-four times), and that run will show it.
+four times), and that run will show it. As a first check, the top's
+synthesis, floorplan, placement and tree were built again from a fresh
+clone of commit 104b161 (which changes no file that the flow reads since
+c133083): ``3_place.odb`` and ``4_cts.odb`` came out byte-identical to this
+run's (SHA-1 55ed517d... and c81868ef...). Global route and the later
+stages were not repeated.
 
 ``make handoff HANDOFF_RUN=torino_acq_15 HANDOFF_TILE_RUN=acq_tile_19``
 wrote all 25 files of the hand-off from these databases in 10 minutes, as a

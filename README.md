@@ -35,7 +35,7 @@ d0b6d61; record in `runs/acq_tile/acq_tile_15.rst`), which `acq_tile_16`
 to `acq_tile_19` repeat. The top's come from run `torino_acq_15`, the
 whole `make signoff` of commit c133083 from a clean clone on a new machine
 (record in `runs/torino_acq/torino_acq_15.rst`). The records give the
-figures in `runs/signoff.csv`. CI passed on commit c133083.
+figures in `runs/signoff.csv`. CI passed on commits c133083 and 104b161.
 
 | Target | Requirement | Tile (`acq_tile_15`, signoff) | Top (`torino_acq_15`, signoff) |
 |---|---|---|---|
@@ -138,7 +138,10 @@ Open:
 - A whole `make signoff` from a clean checkout of this commit, whose
   records now hold run 15's figures, has not been run; the top is signed
   off only when it gives SIGNOFF PASS. It must repeat run 15's figures, so
-  no file that the flow reads has changed since commit c133083. Release
+  no file that the flow reads has changed since commit c133083; the top's
+  placement and tree, built again from a fresh clone of commit 104b161,
+  came out byte-identical to run 15's (the later stages were not
+  repeated). Release
   1.0 (`--release` at both levels on that run, `make handoff` from it, the
   top's LEF and Liberty in `views/`, the README and integration notes
   checked against it) follows it.
