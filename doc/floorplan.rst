@@ -169,8 +169,8 @@ Sign-off allows 60 ps of slew at every flop clock pin at TT. The tree is
 judged on its placement estimate, which read the leaves of ``torino_acq_10``
 at most 1.18 times faster than their extraction (95th percentile over 800
 leaves), so the tree step aims at 48 ps, 20% under the limit. On that
-extraction, leaves up to 40 um across stayed within 35 ps. We therefore bound
-leaf clusters to 16 sinks and 30 um, and after the tree split any clock net
+extraction, leaves up to 40 um across stayed within 35 ps. The flow therefore bounds
+leaf clusters to 16 sinks and 30 um, and after the tree splits any clock net
 that reaches a flop or a clock gate while its loads span more than 40 um.
 Each leaf buffer is then moved to the middle of its loads.
 

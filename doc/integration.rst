@@ -6,16 +6,15 @@ place and route to. It holds the eight correlator tiles, the twelve SRAMs and
 the rest of the engine, and is routed on M1 to M7. The SoC sees only its pins,
 its supply straps and the keep-out at its north-east corner.
 
-Figures below name the run that made them. The top's come from run
-torino_acq_15, the whole ``make signoff`` of a clean checkout, which passed
-every check of the top's sign-off but its two records (the run's own
-figures were not yet recorded); the top is signed off once a clean run
-with those records repeats it. The tile's come from run
-acq_tile_15, which is signed off, and which acq_tile_19 repeats byte for
-byte. The pin table and the strap figures are read from the LEF that
-``make handoff`` wrote from run torino_acq_15. Figures that rest on the
-typical-only SRAM views or on the assumed SRAM power are marked as
-estimates.
+Figures below name the run that made them. This is release 1.0. The top's
+figures come from run torino_acq_16, the whole ``make signoff`` of a clean
+checkout that signed off both levels (its figures equal those of the earlier
+run torino_acq_15). The tile's come from run acq_tile_15, which is signed
+off, and which acq_tile_20 of the same clean run repeats byte for byte. The
+pin table and the strap figures are read from the LEF that ``make handoff``
+wrote from run torino_acq_16, which is committed as ``views/torino_acq.lef``.
+Figures that rest on the typical-only SRAM views or on the assumed SRAM
+power are marked as estimates.
 
 Instantiation
 -------------
@@ -27,7 +26,7 @@ Inside the macro the tiles are the instances ``g_tile[0].u_tile`` to
 ``g_tile[7].u_tile`` of ``acq_tile``, which is how they appear in the
 netlists, the SPEF and the GDS.
 
-Run torino_acq_15 is 524.88 x 349.92 um. Its pins lay as follows:
+Run torino_acq_16 is 524.88 x 349.92 um. Its pins lay as follows:
 
 =======  =====  =================  ====  ===================================
 Side     Layer  Stretch            Pins  Ports
@@ -61,7 +60,7 @@ crossings inside the block are plain timed paths of one core period, and the
 block is closed with both pins switching at the same instant. Any skew that
 the SoC leaves between the two pins adds directly to the block's own mismatch
 at its crossing registers, which the specification holds within 30 ps at SS
-and at FF. On run torino_acq_15 the AXI tree arrives 3.1 ps after the core
+and at FF. On run torino_acq_16 the AXI tree arrives 3.1 ps after the core
 tree at SS and 18.6 ps before it at FF at the crossing registers (``make
 top-clock-match``; run torino_acq_08: 36.5 ps at SS). The skew that the SoC
 leaves between the pins adds to these figures, so the match holds while the
@@ -79,7 +78,7 @@ Clock          SS        TT        FF
 ``axi_clk``    535.0 ps  403.6 ps  329.6 ps
 =============  ========  ========  ========
 
-These are the sign-off figures of run torino_acq_15.
+These are the sign-off figures of run torino_acq_16.
 They count the top's own registers, which include every port register, since
 no tile has a pin on the block's boundary.
 
@@ -139,7 +138,7 @@ Every port         all, in ``shift``                             \-      both   
 Note that the AXI4-Lite budgets in and out add up to 1,780 ps, more than the
 1,778 ps period. No path inside the block may therefore run from an input to
 an output. Every handshake output is driven by a register, and on run
-torino_acq_15 no path runs from an input port to an output port: the top's
+torino_acq_16 no path runs from an input port to an output port: the top's
 timing models of that run have no combinational arc (run torino_acq_07
 cleared its ready outputs through a gate from their port resets and missed
 by 103.6 ps at SS).
@@ -152,21 +151,21 @@ Power
 -----
 
 The supply pins are ``VDD`` and ``VSS``, as vertical M7 straps across the
-die. In run torino_acq_15 each net has 61 straps of 0.544 um, and a ``VDD``
+die. In run torino_acq_16 each net has 61 straps of 0.544 um, and a ``VDD``
 and ``VSS`` pair repeats every 8.64 um. The straps east of x 479.88 stop at
 the south edge of the keep-out (y 304.85). The SoC joins them from its own grid above M7. The block leaves
 M8 and M9 free over its whole area.
 
 The requirements allow 3% of static IR drop on each rail inside the block.
-We share it out as 1.0% for the tile and 2.0% for the top, since a tile's
-drop adds to the drop of the top's grid that feeds it. The SoC's drop down to
+The locked limits share it out as 1.0% for the tile and 2.0% for the top,
+since a tile's drop adds to the drop of the top's grid that feeds it. The SoC's drop down to
 the M7 straps is outside this share.
 
 ===============  =====  ==========  ========  ================
 Level            Limit  Power       IR drop   Run
 ===============  =====  ==========  ========  ================
 Tile, each       1.0%   16.5 mW     0.42%     acq_tile_15
-Top with tiles   2.0%   219.4 mW    0.80%     torino_acq_15
+Top with tiles   2.0%   219.4 mW    0.80%     torino_acq_16
 ===============  =====  ==========  ========  ================
 
 The tile's figure is its own draw in its testbench's workload. The top's
@@ -179,7 +178,7 @@ Keep-out
 --------
 
 The north-east corner of 45 x 45 um (x 479.88 to 524.88, y 304.92 to 349.92
-in run torino_acq_15) is kept for the SoC's process and temperature monitor. The
+in run torino_acq_16) is kept for the SoC's process and temperature monitor. The
 block has no cells, macros, signal, clock or supply wires in it, and no pins
 on its two edges. The LEF abstract obstructs M1 to M7 over the die except
 this corner, which is left open on every layer so that the monitor and its
@@ -205,7 +204,7 @@ Chains         Clock       Contents
 
 The scan flip-flops of the library have only an inverted output, so a chain
 can invert its data. Each chain's length and polarity must be read from the
-final netlist of the closing run. Run torino_acq_15 has 48 chains (5 a tile),
+final netlist of the closing run. Run torino_acq_16 has 48 chains (5 a tile),
 45,277 flip-flops, the longest of 991 and the AXI chain of 660, and all 48
 shifted correctly in the project's own shift simulation (``make top-scan``).
 
@@ -216,6 +215,18 @@ Views
 ``build/handoff``, with a manifest that gives each file's size, SHA-256, run
 and commit. The run names are given as ``HANDOFF_RUN`` and
 ``HANDOFF_TILE_RUN``. The target fails when any file is missing or empty.
+``make signoff`` writes it too, before the top's sign-off.
+
+Release 1.0 is the hand-off of runs torino_acq_16 and acq_tile_20. Its LEF
+and Liberty views of both levels and its manifest are committed in
+``views/``. The GDS, netlists and SPEF are not committed: ``make signoff``
+from a clean checkout of the release builds them, and the committed manifest
+gives the checksums that they had in the release run. The GDS and the SPEF
+carry the time at which they were written, so theirs change on a rebuild:
+the hand-off of run torino_acq_16 differed from that of run torino_acq_15
+only in those stamps (the GDS equal by KLayout's layout comparison, the SPEF
+in its ``*DATE`` line), while the netlists and views were byte for byte the
+same.
 
 ==================================  =============================================  =================
 Files                               Contents                                       Corners, modes
@@ -247,7 +258,7 @@ corner, from the extracted parasitics, with propagated clocks. The arcs
 include the block's clock latency. They leave out input drivers and on-chip
 variation, so the SoC applies its own driver and derate exactly once (our
 sign-off uses 5%). The top's models read the tile's models of the same
-corner. In run torino_acq_15 no boundary path of the top passes an SRAM (the
+corner. In run torino_acq_16 no boundary path of the top passes an SRAM (the
 view script counts them at each corner), so none of its arcs rests on the
 typical-only SRAM views.
 

@@ -90,14 +90,14 @@ order. It takes the address and the data of a write in one handshake, so
 ``s_axil_awready`` and ``s_axil_wready`` are always equal and rise only once
 both ``s_axil_awvalid`` and ``s_axil_wvalid`` have been seen.
 
-We number AXI edges from the edge that completes a handshake.
+AXI edges are numbered from the edge that completes a handshake.
 
 - A read whose address is taken at edge A raises ``s_axil_rvalid`` at A + 1,
   so its data handshake completes at A + 2 at the earliest. A window read
   takes longer (see `Accumulator read window`_).
 - A write whose two valids an idle slave first sees at edge V raises both
   ready outputs at V, and its handshake completes at V + 1. The write acts at
-  V + 2, which we call its action edge. There the register is written, a
+  V + 2, its action edge. There the register is written, a
   strobe is issued to the core, a sticky flag is cleared, and
   ``s_axil_bvalid`` rises.
 
@@ -478,9 +478,9 @@ T4   tile reset first sampled at the edge at which a   the slot lands, and the r
 Testbench coverage
 ------------------
 
-We read the top testbench and its runs (workload, stalls, core_reset,
-axi_reset, reset_min, review, reset_edges, reset_packets, collisions) against
-the rules above. The following are not covered by the testbench.
+The top testbench and its runs (workload, stalls, core_reset,
+axi_reset, reset_min, review, reset_edges, reset_packets, collisions) were read
+against the rules above. The following are not covered by the testbench.
 
 - A2 for any flag other than ``KS_ERR``. The review run makes ``KS_ERR`` meet
   its clearing write, and no run does this for ``DONE``, ``START_ERR``,

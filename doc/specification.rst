@@ -49,7 +49,7 @@ top's own logic synthesizes to 43,917 cells with the RTL of commit 698d576
 (42,986 with that of commit 3468658), mostly in the bank, the peak unit, the
 feeder and the loader, against the planned 15,000. Both levels hold 204,973
 cells at synthesis and 229,453 in the final netlists (8 x 22,254 in the
-tiles and 51,421 in the top, run torino_acq_15, tap and fill cells not
+tiles and 51,421 in the top, run torino_acq_16, tap and fill cells not
 counted). The following follow from ``TAPS`` and are derived in the RTL
 package ``acq_pkg``:
 
@@ -359,8 +359,8 @@ by ``BUFx4_ASAP7_75t_R`` and every output drives 5 fF. The wire delays below
 are estimates from the floorplan of the top.
 
 - A chain hop (sums, control word, replica) leaves a flip-flop of one tile and
-  enters the next tile across a channel of about 12 um. We allow the launching
-  tile 130 ps from its clock to its pin. This covers about 50 ps from clock to
+  enters the next tile across a channel of about 12 um. The launching tile is
+  allowed 130 ps from its clock to its pin. This covers about 50 ps from clock to
   QN of an LVT scan flop, 15 ps for the inverter that restores the polarity,
   40 ps for the output buffer into 5 fF, the 5% derate and up to 20 ps by which
   the port registers may follow the mean. The channel adds about 10 ps, so a
@@ -613,7 +613,7 @@ fan-out register. The spines that carry the reset to the tiles start in the
 west strip beside the port, and a second register there would only add a
 cycle.
 
-We count core edges from E0, the first core edge that samples ``core_rst_n``
+Core edges are counted from E0, the first core edge that samples ``core_rst_n``
 low, to R, the first edge that samples it high again. The reset is
 L = R - E0 core cycles long. AXI edges are counted in the same way for
 ``axi_rst_n``.
@@ -797,7 +797,7 @@ A6). The freeze before it was at commit c239c32.
        ``KS_SLOTS`` wrapped to 7.
      - 698d576
 
-We keep input ports away from clock-gate enables. A gate takes its clock
+Input ports are kept away from clock-gate enables. A gate takes its clock
 ahead of the registers that it feeds, so an input with a 400 ps budget has
 less than its share of the period at the gate's enable pin. The beat
 register is now clocked on every edge while a packet is on the stream, and

@@ -93,3 +93,10 @@ torino_acq_15,top,route,,,,,0,,,"62.3 min, 18.7 GiB, 0 violations"
 torino_acq_15,top,eco,21.1,,0.4,,0,,11,"before: +21.8/-21.8 ps, 108 endpoints; 760 cells changed; ECO_REROUTE=guides: every net routed again from the kept guides, 15,757 to 0 violations in 55 min; one round; 63.8 min, 20.8 GiB"
 torino_acq_15,top,eco_vt,21.1,,0.4,,,,,"no swap"
 torino_acq_15,top,signoff,21.1,,0.4,,0,7312,,"every check passes but slack (pending row with nothing under it) and record (run 14's hold figure); flat timing, scan, SLVT and clock match pass; hold TT +12.2 ps"
+acq_tile_20,tile,signoff,7.9,,3.6,0,0,4052,,"SIGNOFF PASS; release run: make signoff of commit f31049e from a clean clone; views byte-identical to the committed ones; 48.6 min to abstract"
+torino_acq_16,top,cts,-30.4,-51.1,8.7,,,,2062,"release run: make signoff of commit f31049e from a clean clone; the same tree as run 15"
+torino_acq_16,top,grt,-71.1,,1.5,0,,,316,"re-aim: 24 of 32 branches off (worst 65.5 ps) to 0 in five passes (worst 8.0 ps); setup at the window gate's enable from rst_n; 41.4 min"
+torino_acq_16,top,route,,,,,0,,,"56.2 min, 18.5 GiB, 0 violations"
+torino_acq_16,top,eco,21.1,,0.4,,0,,11,"before: +21.8/-21.8 ps, 108 endpoints; 760 cells changed; ECO_REROUTE=guides, 15,757 to 0 violations in 54 min; one round; 63.7 min, 21.2 GiB"
+torino_acq_16,top,eco_vt,21.1,,0.4,,,,,"no swap"
+torino_acq_16,top,signoff,21.1,,0.4,,0,7312,,"SIGNOFF PASS (29 passed, record 15 of 15); every project script passes; flat timing func +21.1/+0.4 ps, shift +2359.7/+4.4 ps; release 1.0"

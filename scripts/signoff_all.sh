@@ -67,6 +67,10 @@ top_job() {
   step top_build make --no-print-directory top-eco-vt || return 1
   wait_for tile_build || { echo "signoff: the tile build failed, so the top has no tile GDS"; return 1; }
   step top_final make --no-print-directory top-final || return 1
+  # The hand-off of this run comes before the top's sign-off, whose rebuilt
+  # table compares the committed top views with the ones written here. A
+  # release hand-off is written again with the runs' names.
+  step top_handoff make --no-print-directory handoff HANDOFF_RUN=make-signoff HANDOFF_TILE_RUN=make-signoff || status=1
   step top_signoff signoff run signoff/torino_acq.toml || status=1
   step top_scan make --no-print-directory top-scan STAGE_DB=6_final || status=1
   step top_slvt make --no-print-directory top-slvt || status=1

@@ -52,3 +52,14 @@ reason = "Scan data into the tiles' chains. In functional mode scan_en is held a
 what = "constant_output"
 names = ["res_tdata[51]", "res_tdata[52]", "res_tdata[53]", "res_tdata[54]", "res_tdata[55]", "res_tdata[56]", "res_tdata[57]", "res_tdata[58]", "res_tdata[59]", "res_tdata[60]", "res_tdata[61]", "res_tdata[62]", "res_tdata[63]", "s_axil_bresp[0]", "s_axil_rresp[0]"]
 reason = "Bits 63:51 of a result beat are 0 by the specification, and the slave answers only OKAY or SLVERR, whose low response bit is 0."
+
+# Committed views against the ones that `make handoff` writes from the final
+# database (views/README.rst); `make signoff` writes the hand-off before this
+# sign-off runs.
+[[rebuilt]]
+committed = "views/torino_acq.lef"
+built = "build/handoff/torino_acq.lef"
+
+[[rebuilt]]
+committed = "views/torino_acq_*.lib"
+built = "build/handoff/torino_acq_*.lib"

@@ -76,11 +76,16 @@ row neighbours.
 With ``ECO_REROUTE=guides`` the wires of all 49,477 kept nets were taken
 off and their guides kept, and one detailed route routed every net::
 
-    pass 0   15,757 violations   17.0 min
-    pass 1    1,281              23.4 min
-    pass 2       16               8.3 min
-    pass 3        2               4.4 min
-    pass 6        0               1.1 min   (54 min 58 s in all, 20.8 GiB peak)
+    pass 0   15,757 violations
+    pass 1    1,842
+    pass 2    1,281
+    pass 3       16
+    pass 4        2
+    pass 5        2
+    pass 6        0      (54 min 58 s in all, 20.8 GiB peak)
+
+(This table is corrected from the router's log: its first version left out
+pass 1, so that the later counts and their times stood one pass early.)
 
 No DRT-1231 came up, and antenna checks found nothing. The extraction
 after the route read setup +21.1 ps, hold +0.4 ps and no slew or

@@ -7,23 +7,21 @@ Doppler bins, and streams the two strongest peaks of each bin. It is
 hardened on ASAP7 at 1.125 GHz as eight correlator tiles (`acq_tile`, 80
 taps each) under the top `torino_acq`, which holds the 12 SRAMs.
 
-The tile `acq_tile` is signed off (SIGNOFF PASS on `acq_tile_15`,
-reproduced with the same figures and byte-identical views as `acq_tile_19`
-in the whole `make signoff` of commit c133083 from a clean clone). In that
-same clean run the top `torino_acq` (`torino_acq_15`) passed every timing,
-clock, electrical, power, IR, routing, DRC and LVS check of its sign-off
-and every project script, flat timing across both levels included; its
-verdict was SIGNOFF FAIL only on two records that predated the run (a
-pending row with nothing left under it, and run 14's hold figure in
-`runs/signoff.csv`). Both records are renewed at this commit from the same
-final database, on which `signoff` then gives SIGNOFF PASS, with the
-release bars too (see Status).
-The top is not yet signed off by a whole `make signoff` from a clean
-checkout, and release 1.0 has not been cut.
+**Release 1.0.** Both levels are signed off. The whole `make signoff` of
+commit f31049e from a fresh clone, with an empty build folder (runs
+`acq_tile_20` and `torino_acq_16`), gave SIGNOFF PASS for the tile and for
+the top, and every project script passed on it: scan shift, register file,
+SLVT share, clock match at SS and FF, flat timing at SS and FF in both
+modes, four-state, bank checks and mutant proofs. `signoff run --release`
+passes at both levels on that run's databases. The release commit adds the
+top's LEF and Liberty views from that run to `views/`, with the hand-off
+manifest, a `[[rebuilt]]` table for them in the top's sign-off
+configuration, and a hand-off step in `make signoff`; no other file that
+the flow reads differs from commit f31049e. It is tagged `v1.0`.
 
-![Routed torino_acq, run torino_acq_15](runs/torino_acq/torino_acq_15_final.png)
+![Routed torino_acq, run torino_acq_16](runs/torino_acq/torino_acq_16_final.png)
 
-The routed top of run `torino_acq_15` (524.88 x 349.92 um): standard cells
+The routed top of run `torino_acq_16` (524.88 x 349.92 um): standard cells
 by density, the eight tiles, the three SRAM kinds, the clock nets and the
 keep-out.
 
@@ -32,12 +30,13 @@ keep-out.
 Figures name the run that made them. The tile's come from the whole
 `signoff` run on `acq_tile_15` (RTL of commit 3468658, scripts of commit
 d0b6d61; record in `runs/acq_tile/acq_tile_15.rst`), which `acq_tile_16`
-to `acq_tile_19` repeat. The top's come from run `torino_acq_15`, the
-whole `make signoff` of commit c133083 from a clean clone on a new machine
-(record in `runs/torino_acq/torino_acq_15.rst`). The records give the
-figures in `runs/signoff.csv`. CI passed on commits c133083 and 104b161.
+to `acq_tile_20` repeat with the same figures. The top's come from run
+`torino_acq_16`, the release run: the whole `make signoff` of commit
+f31049e from a fresh clone (record in `runs/torino_acq/torino_acq_16.rst`),
+whose every sign-off figure equals that of run `torino_acq_15` (commit
+c133083). The records give the figures in `runs/signoff.csv`.
 
-| Target | Requirement | Tile (`acq_tile_15`, signoff) | Top (`torino_acq_15`, signoff) |
+| Target | Requirement | Tile (`acq_tile_15`, signoff) | Top (`torino_acq_16`, signoff) |
 |---|---|---|---|
 | Core clock at SS, setup | 889 ps, WNS >= 0 | +7.9 ps | +21.1 ps (flat timing across both levels: +21.1 ps, `make top-flat-timing`) |
 | Hold | >= 0 | +3.6 ps (FF) | +0.4 ps (FF), +12.2 ps (TT), +10.1 ps (SS); flat: +0.4 ps func, +4.4 ps shift (FF) |
@@ -81,25 +80,46 @@ Closed at this commit:
   every pair and catches control mutant 104, which sign-off's bench cannot
   hold (it refuses a bind); mutants 98 and 101 are proved equivalent
   (`make top-mutant-proofs`).
+- Release run (`acq_tile_20` and `torino_acq_16`): the whole `make
+  signoff` of commit f31049e from a fresh clone, build/ linked to an empty
+  folder, 8 threads a level, 3 h 57 min. Tile: SIGNOFF PASS (28 passed),
+  views byte for byte the committed ones. Top: SIGNOFF PASS (29 passed;
+  `record` 15 of 15, every figure equal to run `torino_acq_15`'s). `make
+  top-scan`, `make top-slvt`, `make top-clock-match`, `make
+  top-flat-timing`, `make tile-scan`, `make tile-regfile`, `make
+  tile-slvt`, `make top-tile-power`, `make check-four-state`, `make
+  top-bank-checks` and `make top-mutant-proofs` pass on it, and the
+  floorplan checks (`make tile-check`, `make top-check`) pass on its placed
+  databases. Stage times
+  and peak memory are in the run record.
+- Release bars: `signoff run signoff/acq_tile.toml --release` (29 passed)
+  and `signoff run signoff/torino_acq.toml --release` (31 passed, `rebuilt`
+  4 of 4 among them) give
+  SIGNOFF PASS on the release run's databases, the latter with the top's
+  new `[[rebuilt]]` table comparing the committed views with that run's
+  hand-off.
+- Hand-off: `make handoff HANDOFF_RUN=torino_acq_16
+  HANDOFF_TILE_RUN=acq_tile_20` in the release run's clean clone wrote all
+  25 files, its manifest naming commit f31049e without modification. The
+  top's LEF and three Liberty views and the manifest are committed in
+  `views/`; the top's timing models have no combinational arc, and no
+  boundary path passes an SRAM. GDS, netlists and SPEF are not committed:
+  `make signoff` builds them and writes the hand-off (below).
 - Tile: SIGNOFF PASS on `acq_tile_15`, the tile that `make tile` builds
-  from the committed scripts. Rebuilt on a new machine (`acq_tile_16`),
-  again from the ECO on (`acq_tile_17`), and in the whole `make signoff`
-  of commits 51085df and c133083 from clean clones (`acq_tile_18`,
-  `acq_tile_19`: 50 minutes to its abstract), it gave SIGNOFF PASS with the
-  same figures and byte-identical views, and its scan shift, register-file,
-  SLVT, power, four-state, bank-check and mutant-proof scripts pass. Its
-  views are in `views/`, checked by the `rebuilt` table.
-  `signoff run signoff/acq_tile.toml --release` passes on `acq_tile_19`.
+  from the committed scripts; rebuilt five times since (`acq_tile_16` to
+  `acq_tile_20`, three of them in a whole `make signoff` from a clean
+  clone) with the same figures and byte-identical views.
 - Top clock-pin slew: each spine stage is packed with its clock gate after
   global placement; leaf clusters are bounded to 16 sinks and 30 um; clock
   nets whose loads span over 40 um are split by a twin buffer and each leaf
-  buffer is moved to its loads. Sign-off on `torino_acq_15` reads 28.9 ps
-  at TT against 60 ps (run 09: 170.6 ps), and `make top-clock-slew` checks
-  the tree step, the global route and the final extraction.
+  buffer is moved to its loads. Sign-off reads 28.9 ps at TT against 60 ps
+  (run 09: 170.6 ps), and `make top-clock-slew` checks the tree step, the
+  global route and the final extraction.
 - Tile hold margin: on the extraction of `torino_acq_12`, `make
   top-chain-hops` read 12 of the 14 func chain hops 15.9 to 20.0 ps worse
-  flat than through the tiles' Liberty views; `TILE_HOLD_MARGIN` is now
-  20 ps (was 15).
+  flat than through the tiles' Liberty views; `TILE_HOLD_MARGIN` is
+  20 ps. On the release run every func chain hop holds by 15.9 ps or more
+  in flat timing at FF.
 - Flat timing counts port delays from the top's own registers, as the top's
   sign-off does; `make top-chain-hops` tabulates hold on every chain hop
   with the tiles as views and as netlists.
@@ -107,52 +127,50 @@ Closed at this commit:
   records each step's largest process and the machine's peak.
 - Top clock branches: aimed again on the global-route estimate, taking a
   buffer away or sizing the repeaters up once the Vt trim has no step
-  left; on `torino_acq_15` all 32 branches end within 8 ps of their aims
-  (run 14 left two tiles 11.2 and 12.5 ps late), and the core port skew is
-  24.4 ps at SS against 44.45 ps (run 12: 46.05 ps).
+  left; all 32 branches end within 8 ps of their aims in five passes, and
+  the core port skew is 24.4 ps at SS against 44.45 ps (run 12: 46.05 ps).
 - Top ECO: it keeps the guides of unchanged nets and routes every net again
   in detail in one call (`ECO_REROUTE=guides`); a second round, when one is
   needed, keeps the first round's wires, and the first round stands if the
-  router stops there on DRT-1231. On `torino_acq_15` it took hold at FF
-  from -21.8 ps to +0.4 ps in one round (63.8 minutes, 20.8 GiB, 0 router
-  violations), the first top ECO to finish; three earlier ones that kept
-  wires stopped on DRT-1231.
-- Top sign-off on `torino_acq_15`: every check passes but `slack` and
-  `record`, which failed on records that predated the run: the pending
-  row `torino_acq:slack` had nothing under it, and `runs/signoff.csv`
-  held run 14's hold slack. `make top-flat-timing`, `make top-scan`,
-  `make top-slvt` and `make top-clock-match` pass on it.
-- Records brought up to `torino_acq_15`: `signoff/pending` is empty, and
-  `runs/signoff.csv` holds the figures that `signoff run
-  signoff/torino_acq.toml --record` wrote on that run's final database
-  (SIGNOFF PASS, 29 passed). With them, `signoff run
-  signoff/torino_acq.toml --release` on that database gives SIGNOFF PASS
-  (30 passed), as does `signoff run signoff/acq_tile.toml --release` on
-  `acq_tile_19`. `make handoff` wrote all 25 hand-off files from these two
-  runs as a trial; the integration notes and the specification's cell
-  counts now give run 15's figures (pins, clock latencies and match, IR
-  drop, straps, scan chains).
+  router stops there on DRT-1231. On the release run it took hold at FF
+  from -21.8 ps to +0.4 ps in one round (63.7 minutes, 21.2 GiB, 0 router
+  violations), as on `torino_acq_15`.
+- `signoff/pending` is empty.
 
-Open:
+Open (weaknesses of the signed-off design, listed, not failing):
 
-- A whole `make signoff` from a clean checkout of this commit, whose
-  records now hold run 15's figures, has not been run; the top is signed
-  off only when it gives SIGNOFF PASS. It must repeat run 15's figures, so
-  no file that the flow reads has changed since commit c133083; the top's
-  placement and tree, built again from a fresh clone of commit 104b161,
-  came out byte-identical to run 15's (the later stages were not
-  repeated). Release
-  1.0 (`--release` at both levels on that run, `make handoff` from it, the
-  top's LEF and Liberty in `views/`, the README and integration notes
-  checked against it) follows it.
 - Hold at FF is met by 0.4 ps at the top (spine stage 0 inputs from the
   sequencer): the ECO repairs to 10 ps on the extraction before its route,
-  and the fresh route took 9.6 ps of it.
+  and the fresh route takes 9.6 ps of it.
 - The window gate's enable (`u_bank.u_win_gate.u_icg/ENA`) misses setup by
-  71.1 ps after the global route's repair on `torino_acq_15`, as on run
-  14: its data comes from the core reset register through 10 buffers and
-  a NAND2 across the die. The route recovers it (+21.1 ps after the route),
-  but the global-route repair cannot.
+  71.1 ps after the global route's repair: its data comes from the core
+  reset register through 10 buffers and a NAND2 across the die. The route
+  recovers it (+21.1 ps after the route), but the global-route repair
+  cannot.
+- The top's power and IR figures are estimates: the SRAMs count at the
+  assumed 4, 3 and 2 mW of the locked limits, and their timing views are
+  typical-only, so paths that touch them are estimates too (no boundary
+  path of the top does).
+- The hand-off step of `make signoff` (before the top's sign-off) came with
+  the release commit, after the release run; it is the `make handoff`
+  target that ran by hand on that run, but no whole `make signoff` has run
+  it yet.
+
+## Hand-off
+
+`make signoff` from a clean checkout builds both levels and writes the
+hand-off into `build/handoff` before the top's sign-off (whose `rebuilt`
+table compares it with `views/`), with the run names `make-signoff`. For a
+release, write it again with the runs' names:
+
+    make handoff HANDOFF_RUN=torino_acq_16 HANDOFF_TILE_RUN=acq_tile_20
+
+It holds the top's GDS (the tile merged in), both levels' LEF, Liberty at
+SS, TT and FF, synthesized and final netlists, SPEF, SDC by mode, the tile's
+register-file report and `MANIFEST` with each file's size and SHA-256. The
+committed `views/MANIFEST` is that of release 1.0, so a rebuild can be
+compared with it file by file; the GDS and SPEF carry the time at which
+they were written, so their checksums change on every rebuild. The integration notes say how to use them.
 
 ## Layout of the repository
 
@@ -167,7 +185,7 @@ Open:
 | `flow/` | ORFS configurations, Tcl hooks and Python floorplan generators |
 | `scripts/` | the project's own checks, the sign-off script, hand-off |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
-| `views/` | the tile's committed LEF and Liberty views (generated, run `acq_tile_15`) |
+| `views/` | the committed LEF and Liberty views of both levels and the release hand-off's manifest (generated; runs `acq_tile_15` and `torino_acq_16`) |
 | `runs/` | table of runs, run records and layout pictures |
 
 ## Tools
@@ -185,7 +203,7 @@ and does not contain.
 | `make ci` | the test command: lock, model tests, design, bench, coverage and mutants at both levels, the four-state run, the bank checks and mutant proofs, both levels through global placement with their checks, early sign-off of both levels |
 | `make tile` | tile from RTL to GDS and abstract views, with the ECO and Vt-swap stages |
 | `make top` | top from RTL to GDS, using the tile's views |
-| `make signoff` | both levels side by side from a clean checkout to GDS (`scripts/signoff_all.sh`), each level's `signoff` run when its build ends, and the project's scripts; stage times in `build/signoff_logs/times.csv` and each build's `stamps/times.csv` |
+| `make signoff` | both levels side by side from a clean checkout to GDS (`scripts/signoff_all.sh`), each level's `signoff` run when its build ends (the top's after its hand-off into `build/handoff`), and the project's scripts; stage times in `build/signoff_logs/times.csv` and each build's `stamps/times.csv` |
 | `make handoff` | the hand-off views of one run of each level, with their manifest |
 | `make top-bank-checks` | the top bench with the peak-enable assertion bound into the bank, on the runs that abort a search |
 | `make top-mutant-proofs` | proofs that control mutants 98 and 101 are equivalent to the RTL |
