@@ -17,7 +17,8 @@ passes at both levels on that run's databases. The release commit adds the
 top's LEF and Liberty views from that run to `views/`, with the hand-off
 manifest, a `[[rebuilt]]` table for them in the top's sign-off
 configuration, and a hand-off step in `make signoff`; no other file that
-the flow reads differs from commit f31049e. It is tagged `v1.0`.
+the flow reads differs from commit f31049e. Release 1.0 is commit e9e4508,
+tagged `v1.0`; CI passed on it.
 
 ![Routed torino_acq, run torino_acq_16](runs/torino_acq/torino_acq_16_final.png)
 
