@@ -175,9 +175,10 @@ Changes after the first full pass
 The plan's changes after the first full pass (80 taps, the larger outlines
 and registered handshake outputs) were reviewed in the same way. E0 is the
 first core edge that samples a reset low. Rows A1 and A9 come from the
-timing of routed tops rather than from the reading. The fix of row A1
-replaces the fix of row 6, and the fix of row A4 replaces the in-flight rule
-of row 16.
+timing of routed tops rather than from the reading. Rows A11 to A13 come
+from a reading of the RTL of release 1.0. The fix of row A1 replaces the fix
+of row 6, the fix of row A4 replaces the in-flight rule of row 16, and the
+fix of row A11 limits that of row A4 to reads already passed to the bank.
 
 .. list-table::
    :header-rows: 1
@@ -312,3 +313,43 @@ of row 16.
        from three cycles before to three after the begin of an armed search.
        It fails on the RTL of commit b7ca844 (``KS_SLOTS`` 7, 24 of 24
        first-window words wrong) and passes on 698d576.
+   * - A11
+     - (Found by reading the RTL of release 1.0.) ABORT during a search, then
+       window read 1 (bin 0, phase 5), which the core bridge holds in
+       ``WIN_WAIT`` for about 32 core cycles while the aborted slots drain.
+       A minimum AXI reset, read 2 (phase 6), which the busy bridge does not
+       take, a second minimum AXI reset and read 3 (phase 7) follow. The
+       bridge then issues read 1 and answers it with tag 1. The one-bit tag
+       has flipped three times, so read 3 takes the word of read 1 with OKAY
+       (1005 where 1007 is due, with bin 0 holding 1000 + phase).
+     - medium
+     - ECO 1, release 1.1. The bridge returns from ``WIN_WAIT`` to idle when
+       the request falls and passes a read to the bank only while the
+       request is high. A withdrawn read can then be in flight only in
+       ``WIN_BANK``, and it ends at most 8 core cycles after AXI edge E0 + 1,
+       before the slave can raise a new request 12 core cycles after that
+       edge. The specification derives the bound in section "Resets".
+     - ECO 1 top bench, run ``test=withdrawn_reads``. It fails on the RTL
+       of release 1.0 and passes on that of release 1.1.
+   * - A12
+     - (Found the same way.) A START that the core refuses (for example
+       with ``SNAP_BASE`` above 192), issued at an AXI edge 4 or more core
+       edges before E0 of a core reset. The specification and interface row
+       X2 said that such a strobe sets no flag, but the core raises the
+       refusal 3 core edges after the strobe and the slave sets
+       ``START_ERR`` at the next AXI edge.
+     - low
+     - Documents only. The specification (section "Resets") and row X2 give
+       the boundary as the RTL has it. The flag is set when E0 falls 4 or
+       more core edges after the AXI edge of the strobe, and not when it
+       falls 0 to 3 core edges after it.
+     - Not covered. The top bench's run ``reset_edges`` moves only an
+       accepted START across a core reset.
+   * - A13
+     - (Found the same way.) The specification gave the code-sum range of
+       64 taps, 3 x 8 x 64 = 1,536. At 80 taps it is 1,920.
+     - low
+     - Document only. The figure is corrected. The 11-bit lane of the sum
+       chain holds 1,920, and the RTL derives the offset 3 x 8 x ``TAPS``
+       from the package.
+     - No run. The RTL was already right.

@@ -220,8 +220,10 @@ its final sums, and after an aborted search they are the partial sums that
 it reached. Neither reset clears them, and they are undefined until a first
 search has written them. A window read is answered later than a register
 read, because its word is fetched from the accumulator SRAM in the core
-domain. Each window read carries a tag that returns with its word, so the
-slave never answers a read with the word of an earlier one.
+domain. Each window read carries a tag that returns with its word, and a
+read withdrawn by an AXI reset ends before a later read is raised, so the
+slave never answers a read with the word of an earlier one. Release 1.0 could
+do so in the case of row W9.
 
 Resets
 ------
@@ -372,14 +374,23 @@ W4   window read right after ABORT of a running        the read waits for the ab
      search                                            then returns OKAY with the partial sums
 W5   window read while a result packet is on the       OKAY with the final sums, and the packet is
      stream                                            unaffected
-W6   window read while the core finishes a read cut    the new read waits and is answered with its own
-     by an AXI reset                                   word
+W6   window read while the core finishes a read cut    never happens, because a cut read ends 8 core
+     by an AXI reset                                   cycles after AXI edge E0 + 1 at the latest and
+                                                       the next request rises 12 or more core cycles
+                                                       after that edge. The new read gets its own word.
+                                                       In release 1.0 a read cut while it waited for
+                                                       the chain was issued later, and the new read
+                                                       waited for it
 W7   window read whose address is taken at an AXI      SLVERR, data 0, even when the core is free again
      edge at which the slave sees the core in reset    before the word would be fetched
 W8   core reset while a window read waits for its      SLVERR, data 0
      word
-W9   AXI reset during a window read                    the core finishes the read, and its word is
-                                                       ignored by every later read
+W9   AXI reset during a window read                    a read that still waits for the chain is
+                                                       dropped, and one already passed to the bank is
+                                                       finished and its word ignored. In release 1.0 a
+                                                       waiting read was issued later, and after two
+                                                       AXI resets its word could answer a third read
+                                                       with OKAY
 ===  ================================================  ================================================
 
 Result stream
@@ -404,8 +415,11 @@ Resets against traffic
 ID   Case                                              Outcome
 ===  ================================================  ================================================
 X1   handshake at E0 of either reset                   completed, then cleared by the reset
-X2   strobe issued at an AXI edge up to E0 of a core   cleared by the reset, no search armed and no
-     reset                                             flag set
+X2   strobe issued at an AXI edge up to E0 of a core   cleared by the reset, and no search is armed. A
+     reset                                             START that the core refuses sets ``START_ERR``
+                                                       when E0 falls 4 or more core edges after the
+                                                       AXI edge of the strobe, and no flag is set when
+                                                       E0 falls 0 to 3 core edges after it
 X3   strobe whose action edge lies from E0 + 1 to R    refused and answered OKAY, START sets
      of a core reset                                   ``START_ERR``, the others ``STROBE_ERR``
 X4   core reset while a search is armed or running     the search ends with no results and no flag
@@ -515,6 +529,8 @@ against the rules above. The following are not covered by the testbench.
 - W3, a search held back by a window read in flight.
 - W5, a window read while a result packet is on the stream.
 - P1, a search held before its last window by results still on the stream.
+- X2 for a START that the core refuses. The reset_edges run moves only a
+  START that the core accepts across a core reset.
 - X8 and X9, core events against an AXI reset and against the start of a
   core reset.
 - X10 with the AXI reset asserted before the core reset. The runs assert

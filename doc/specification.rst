@@ -140,7 +140,8 @@ Window w of a search holds samples n = 8 x TAPS x w + k for the taps k. For
 bin d, window w and phase p, each tree adds the codes of the rotated samples,
 each inverted where its half-chip is -1. The I and Q parts are summed
 separately. Over the eight tiles this code sum S lies in 0 to 3 x 8 x TAPS
-(1,536), so the sum chain is 11 bits wide in each of its 8 lanes.
+(1,920 at TAPS = 80), so the sum chain is 11 bits wide in each of its 8
+lanes.
 
 The top turns the code sum into the signed correlation value
 
@@ -565,9 +566,9 @@ The host can read every accumulator word through the read window while the
 engine is idle, that is while no search is armed or running and the core is
 not in reset. The read returns OKAY and the I or Q sum, sign-extended to 32
 bits. Otherwise it returns SLVERR and data 0. A search does not begin while
-such a read is in flight. The core answers one window read at a time, and a
-read that arrives while it finishes an earlier one waits for it. The tag that
-pairs a read with its word is described under `Resets`_.
+such a read is in flight. The core answers one window read at a time. The
+tag that pairs a read with its word, and the handling of a read that an AXI
+reset withdraws, are described under `Resets`_.
 
 Clocks, resets and modes
 ------------------------
@@ -673,17 +674,44 @@ reset:
   ``STATUS.STROBE_ERR``. The write itself is answered OKAY;
 - ``STATUS.CORE_RST`` reads 1.
 
-A strobe that the slave issued at an AXI edge up to E0 reaches a core that is
-about to be held, and the reset clears its effect with the rest of the core
-state. After the reset no search is armed and no flag is set for it.
+A strobe that the slave issues at an AXI edge up to E0 reaches the core, and
+the reset clears its effect with the rest of the core state, so no search is
+armed after the reset. Only the flag of a START that the core refuses can
+remain. The core raises that event 3 core edges after the AXI edge that
+issued the strobe, and the slave samples it at the next AXI edge.
+``STATUS.START_ERR`` is therefore set when E0 falls 4 or more core edges
+after the AXI edge of the strobe, and it is not set when E0 falls 0 to 3
+core edges after it.
 
 Each window read carries a tag bit, which the slave inverts for every new
 window read and the core returns with the word. The slave takes only a word
-whose tag matches its own request. The core finishes a read that it has taken
-even when the request is withdrawn by an AXI reset, and its in-flight state
-clears when the word is registered. The stale word then carries the old tag
-and is ignored, so it is never returned for a later read. The tag is cleared
-while the slave sees the core in reset and is kept through an AXI reset.
+whose tag matches its own request. The tag is cleared while the slave sees
+the core in reset and is kept through an AXI reset.
+
+An AXI reset withdraws a window read in flight, because the request of the
+slave (``win_req``) is low from AXI edge E0 + 1. The core bridge passes a
+read to the bank only while the request is high. A withdrawn read that still
+waits for the chain to drain (``WIN_WAIT``) is dropped at the next core edge
+and never reaches the bank. A read already passed to the bank (``WIN_BANK``)
+is finished, and its word is ignored. The latest such read leaves
+``WIN_WAIT`` at the core edge of AXI edge E0 + 1, where the bridge registers
+the bank request. The bank request register, three bank stages, the bank
+valid register and the answer register of the bridge follow at one core edge
+each, so the word is registered 6 core cycles later. The bridge holds its
+done event for 2 more core cycles, and the read has ended 8 core cycles after
+AXI edge E0 + 1. The slave raises its next request at R + 2 at the earliest
+(address taken at R + 1, decoded at R + 2). That is L + 1 AXI cycles after
+E0 + 1, or 12 core cycles at the minimum L of 5, which leaves 4 core cycles
+of margin. The stale word therefore arrives and is gone while the request is
+low, before any later read is raised. The tag is not needed to tell it apart
+after one AXI reset, and two AXI resets cannot meet the same read in flight.
+
+Release 1.0 differs in this case. Its bridge kept a withdrawn read in
+``WIN_WAIT`` and issued it to the bank once the chain was free, so a read
+cut during the drain after an ABORT stayed in flight across later AXI
+resets. After two minimum AXI resets the one-bit tag had flipped three
+times, and a third read was answered with the word of the first and OKAY.
+Release 1.1 changes only the bridge (ECO 1).
 
 ================  ==============  ==========================================
 Reset             Minimum         Clears
@@ -713,9 +741,9 @@ send again from a packet start. Beats dropped in this way do not set
 
 An AXI reset alone returns the registers, the slave, the sticky flags and
 ``irq`` to their reset values. An armed or running search goes on with the
-settings it copied. A window read that the core has taken is finished in the
-core and its word is ignored. Events that the core raises while the AXI
-domain is in reset are lost.
+settings it copied. A window read already passed to the bank is finished
+and its word is ignored, and one that still waits for the chain is dropped.
+Events that the core raises while the AXI domain is in reset are lost.
 
 The two resets may be applied alone or together, in any order. At power-up
 both must be asserted together, so that the window tag starts from a known
@@ -810,3 +838,10 @@ that carries it.
 Where a change is made as an ECO, the frozen RTL and scripts stay as they
 are and the change is a patch applied to a copy, with its own sign-off
 configuration.
+
+Release 1.0 is the frozen RTL above. Release 1.1 is ECO 1 on it, which
+changes only the window-read state machine of the core bridge (design review
+row A11, and `Resets`_ above). Its RTL and testbench changes are the patches
+``eco/rtl.patch`` and ``eco/tb.patch``, and its layout change is a script on
+the 1.0 final database, signed off by ``signoff/torino_acq_eco1.toml``. The
+tile is the same in both releases.

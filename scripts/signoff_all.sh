@@ -59,6 +59,27 @@ tile_job() {
   step four_state make --no-print-directory check-four-state || status=1
   step bank_checks make --no-print-directory top-bank-checks || status=1
   step mutant_proofs make --no-print-directory top-mutant-proofs || status=1
+  step eco1_source make --no-print-directory eco1-src || return 1
+  step eco1_four_state scripts/four_state_sim.sh build/eco1/src/rtl || status=1
+  step eco1_bank_checks make --no-print-directory top-bank-checks BANK_CHECKS_RTL=build/eco1/src/rtl \
+    BANK_CHECKS_OUT=build/bank_checks_eco1 || status=1
+  return $status
+}
+
+# ECO 1 starts from the 1.0 top's final database once the 1.0 sign-off has
+# read it. Its route (about 20 GiB) runs beside the 1.0 top's own scripts.
+eco1_job() {
+  local status=0
+  local results=build/flow_eco1/results/asap7/torino_acq/base
+  step eco1_build make --no-print-directory eco1 || return 1
+  step eco1_handoff make --no-print-directory handoff-eco1 || status=1
+  step eco1_signoff signoff run signoff/torino_acq_eco1.toml || status=1
+  step eco1_scan make --no-print-directory top-scan STAGE_DB=6_final TOP_RESULTS=$results || status=1
+  step eco1_slvt make --no-print-directory top-slvt TOP_RESULTS=$results || status=1
+  step eco1_clock_match make --no-print-directory top-clock-match CLOCK_DB=6_final TOP_BUILD=build/flow_eco1 || status=1
+  wait_for tile_signoff || status=1
+  step eco1_flat_timing make --no-print-directory top-flat-timing FLAT_TOP=build/signoff/torino_acq_eco1 \
+    FLAT_DIR=build/flat_eco1 || status=1
   return $status
 }
 
@@ -72,11 +93,14 @@ top_job() {
   # release hand-off is written again with the runs' names.
   step top_handoff make --no-print-directory handoff HANDOFF_RUN=make-signoff HANDOFF_TILE_RUN=make-signoff || status=1
   step top_signoff signoff run signoff/torino_acq.toml || status=1
+  eco1_job > $out/eco1_job.log 2>&1 &
+  local eco1_pid=$!
   step top_scan make --no-print-directory top-scan STAGE_DB=6_final || status=1
   step top_slvt make --no-print-directory top-slvt || status=1
   step top_clock_match make --no-print-directory top-clock-match CLOCK_DB=6_final || status=1
   wait_for tile_signoff || status=1
   step top_flat_timing make --no-print-directory top-flat-timing || status=1
+  wait $eco1_pid || status=1
   return $status
 }
 
@@ -86,7 +110,7 @@ top_job > $out/top_job.log 2>&1
 top_status=$?
 wait $tile_pid
 tile_status=$?
-cat $out/tile_job.log $out/top_job.log
+cat $out/tile_job.log $out/top_job.log $out/eco1_job.log
 echo "signoff: tile exit $tile_status, top exit $top_status; stage times in $out/times.csv"
 echo "signoff: columns step, start, seconds, exit code, largest process MiB, machine memory in use MiB"
 [ $tile_status -eq 0 ] && [ $top_status -eq 0 ]

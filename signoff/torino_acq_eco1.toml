@@ -1,0 +1,94 @@
+include = "signoff/torino_acq.limits.toml"
+design = "designs/torino_acq_eco1.json"
+related_clocks = [["core_clk", "axi_clk"]]
+# Eight tiles and twelve SRAMs, about three times a single tile's run
+patience = 4
+
+[vars]
+top = "build/flow_eco1/results/asap7/torino_acq/base"
+start = "build/flow_top/results/asap7/torino_acq/base"
+tile = "build/flow_tile/results/asap7/acq_tile/base"
+
+[files]
+synth = "build/flow_eco1_synth/results/asap7/torino_acq/base/1_2_yosys.v"
+odb = "$top/6_final.odb"
+gds = "$top/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/torino_acq/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/torino_acq/shift.sdc"]
+
+[[macro]]
+name = "acq_tile"
+lef = "$tile/acq_tile.lef"
+gds = "$tile/6_final.gds"
+lib = { slow = "$tile/acq_tile_slow.lib", typical = "$tile/acq_tile_typical.lib", fast = "$tile/acq_tile_fast.lib" }
+
+[[macro]]
+name = "fakeram7_2048x39"
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "The flow turns the top's flops into scan flops at the floorplan and stitches its own chains after global placement, in place of the constant that the RTL drives on their scan_out ports."
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["g_tile[*].u_tile.scan_in"]
+reason = "Scan data into the tiles' chains. In functional mode scan_en is held at 0, so every scan flop of a tile takes D and never samples scan_in; shift mode times these ports on core_clk."
+
+[[allow]]
+what = "constant_output"
+names = ["res_tdata[51]", "res_tdata[52]", "res_tdata[53]", "res_tdata[54]", "res_tdata[55]", "res_tdata[56]", "res_tdata[57]", "res_tdata[58]", "res_tdata[59]", "res_tdata[60]", "res_tdata[61]", "res_tdata[62]", "res_tdata[63]", "s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "Bits 63:51 of a result beat are 0 by the specification, and the slave answers only OKAY or SLVERR, whose low response bit is 0."
+
+# ECO 1 on the 1.0 final database (eco/window_read.tcl). The layout has no
+# spare cells, so the four gates of the fix take the place of fill and decap
+# cells, and the base layers change.
+[frozen]
+start = "$start/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = ["FILLER_531_728", "FILLER_531_734", "FILLER_533_717", "FILLER_532_862", "FILLER_526_726"]
+reason = "The new gates of ECO 1 take the sites of the fill and decap cells listed, which the 1.0 layout had there; the gaps that they leave are filled again."
+
+# Four gates, and at most two fill cells in each of the three runs that a
+# gate takes only in part (runs/torino_acq_eco1/torino_acq_eco1_01.rst)
+[[goal]]
+figure = "cells_added"
+max = 10
+
+# The five fill and decap cells under the gates
+[[goal]]
+figure = "cells_removed"
+max = 5
+
+[[goal]]
+figure = "nets_rerouted"
+max = 0
+
+# Committed 1.1 views against the ones that `make handoff-eco1` writes from
+# the ECO's final database (views/README.rst).
+[[rebuilt]]
+committed = "views/1.1/torino_acq.lef"
+built = "build/handoff_eco1/torino_acq.lef"
+
+[[rebuilt]]
+committed = "views/1.1/torino_acq_*.lib"
+built = "build/handoff_eco1/torino_acq_*.lib"
+
+# The new bench run against the 1.0 bridge
+[[fault]]
+patch = "tests/cases/eco1/bridge_1_0.patch"
+fails = "bench:run/test=withdrawn_reads"
