@@ -107,7 +107,7 @@ foreach corner {slow fast} {
   }
 }
 foreach corner {slow fast} {
-  report_checks -corner $corner -path_delay max -through [get_pins eco1_*/Y] -digits 1
-  report_checks -corner $corner -path_delay min -through [get_pins eco1_*/Y] -digits 1
+  report_checks -corner $corner -path_delay max -through [get_pins u_eco1_*/Y] -digits 1
+  report_checks -corner $corner -path_delay min -through [get_pins u_eco1_*/Y] -digits 1
 }
 puts "ECO DONE"

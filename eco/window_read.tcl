@@ -128,7 +128,7 @@ proc add_net {name} {
 }
 
 set either [add_net eco1_bank_or_request]
-set either_gate [add_cell NAND2x1_ASAP7_75t_R eco1_bank_or_request]
+set either_gate [add_cell NAND2x1_ASAP7_75t_R u_eco1_bank_or_request]
 [$either_gate findITerm A] connect $state_1_n
 [$either_gate findITerm B] connect $request_n
 [$either_gate findITerm Y] connect $either
@@ -137,7 +137,7 @@ foreach register $targets name {eco1_state_0_next eco1_state_1_next eco1_bank_re
   set term [cut_point [find_inst $register]]
   set old [$term getNet]
   set next [add_net $name]
-  set gate [add_cell OA21x2_ASAP7_75t_R $name]
+  set gate [add_cell OA21x2_ASAP7_75t_R u_$name]
   [$gate findITerm A1] connect $state_0_n
   [$gate findITerm A2] connect $either
   [$gate findITerm B] connect $old
