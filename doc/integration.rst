@@ -228,6 +228,28 @@ only in those stamps (the GDS equal by KLayout's layout comparison, the SPEF
 in its ``*DATE`` line), while the netlists and views were byte for byte the
 same.
 
+Release 1.1 is ECO 1 on the layout of release 1.0, which changes the
+accumulator read window's behaviour after AXI resets (specification, section
+"Resets"). Its hand-off is written by ``make handoff-eco1`` into
+``build/handoff_eco1`` from the ECO's final database, with the same files.
+Run torino_acq_eco1_01 is the ECO on the databases of release 1.0 and is not
+yet signed off (SIGNOFF OPEN on the goal for rerouted nets). From it:
+
+- The ports, pins, outline, clock tree and placement of 1.0 are unchanged,
+  and the top's LEF is byte for byte that of 1.0. Four gates take the sites
+  of five fill and decap cells, and two sequencer registers take RVT in
+  place of LVT.
+- The Liberty views change in area (70,674.3 against 70,673.9 um2) and in
+  arc values, because every net was routed again. At SS, 23 of 1,204 tables
+  move by more than 5 ps. The hold constraints of ``scan_in[6]`` and
+  ``scan_in[7]`` move by about 180 ps in opposite directions, and these are
+  ``shift`` ports with 2 ns budgets. The mean clock latencies at the port
+  registers move by 1 ps or less.
+- The tile's views, GDS and netlist are those of 1.0.
+
+The 1.1 LEF, Liberty views and manifest are committed in ``views/1.1``. The
+files in ``views/`` beside them stay those of release 1.0.
+
 ==================================  =============================================  =================
 Files                               Contents                                       Corners, modes
 ==================================  =============================================  =================
@@ -256,8 +278,8 @@ the three SPEF files of a level come from one extraction and are equal.
 Each timing model is written in an OpenROAD session that holds only its own
 corner, from the extracted parasitics, with propagated clocks. The arcs
 include the block's clock latency. They leave out input drivers and on-chip
-variation, so the SoC applies its own driver and derate exactly once (our
-sign-off uses 5%). The top's models read the tile's models of the same
+variation, so the SoC applies its own driver and derate exactly once (the
+block's sign-off uses 5%). The top's models read the tile's models of the same
 corner. In run torino_acq_16 no boundary path of the top passes an SRAM (the
 view script counts them at each corner), so none of its arcs rests on the
 typical-only SRAM views.

@@ -1,4 +1,4 @@
-.PHONY: eco1 eco1-src eco1-synth eco1-route eco1-fill eco1-hold eco1-final eco1-report handoff-eco1
+.PHONY: eco1 eco1-src eco1-synth eco1-route eco1-fill eco1-hold eco1-final eco1-report eco1-image handoff-eco1
 
 # ECO 1 (RELEASE 1.1)
 # The 1.0 sources stay as released. The RTL and bench changes are patches
@@ -81,3 +81,34 @@ handoff-eco1:
 	$(MAKE) --no-print-directory handoff HANDOFF_RUN=$(ECO1_HANDOFF_RUN) HANDOFF_TILE_RUN=$(ECO1_HANDOFF_TILE) \
 	  HANDOFF_TOP=$(ECO1_RESULTS) HANDOFF_TOP_SYNTH=$(ECO1_SYNTH)/results/asap7/torino_acq/base/1_2_yosys.v \
 	  HANDOFF_OUT=$(BUILD)/handoff_eco1 HANDOFF_WORK=$(BUILD)/handoff_eco1_work
+
+# Picture of the ECO's window, e.g. make eco1-image ECO1_IMAGE=runs/torino_acq_eco1/torino_acq_eco1_01.png
+ECO1_IMAGE ?= runs/torino_acq_eco1/eco1.png
+eco1-image:
+	ECO_IMAGE_DB=$(ECO1_RESULTS)/6_final.odb ECO_IMAGE_BOXES=$(ECO1_BUILD)/eco1_gates.txt \
+	  $(OPENROAD) -no_splash -exit eco/image.tcl
+	$(KLAYOUT) -zz -r eco/image.py -rd gds=$(ECO1_RESULTS)/6_final.gds -rd boxes=$(ECO1_BUILD)/eco1_gates.txt \
+	  -rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd png=$(ECO1_IMAGE)
+
+# PROJECT CHECKS ON THE ECO
+# The 1.0 top's checks, pointed at the ECO's final database and at the
+# patched RTL
+.PHONY: eco1-scan eco1-slvt eco1-clock-match eco1-flat-timing eco1-four-state eco1-bank-checks
+eco1-scan:
+	$(MAKE) --no-print-directory top-scan STAGE_DB=6_final TOP_RESULTS=$(ECO1_RESULTS)
+
+eco1-slvt:
+	$(MAKE) --no-print-directory top-slvt TOP_RESULTS=$(ECO1_RESULTS)
+
+eco1-clock-match:
+	$(MAKE) --no-print-directory top-clock-match CLOCK_DB=6_final TOP_BUILD=$(ECO1_BUILD)
+
+eco1-flat-timing:
+	$(MAKE) --no-print-directory top-flat-timing FLAT_TOP=$(BUILD)/signoff/torino_acq_eco1 \
+	  FLAT_DIR=$(BUILD)/flat_eco1 FLAT_TOP_DB=$(ECO1_RESULTS)/6_final.odb
+
+eco1-four-state: eco1-src
+	scripts/four_state_sim.sh $(ECO1_SRC)/rtl
+
+eco1-bank-checks: eco1-src
+	$(MAKE) --no-print-directory top-bank-checks BANK_CHECKS_RTL=$(ECO1_SRC)/rtl BANK_CHECKS_OUT=$(BUILD)/bank_checks_eco1

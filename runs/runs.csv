@@ -100,3 +100,6 @@ torino_acq_16,top,route,,,,,0,,,"56.2 min, 18.5 GiB, 0 violations"
 torino_acq_16,top,eco,21.1,,0.4,,0,,11,"before: +21.8/-21.8 ps, 108 endpoints; 760 cells changed; ECO_REROUTE=guides, 15,757 to 0 violations in 54 min; one round; 63.7 min, 21.2 GiB"
 torino_acq_16,top,eco_vt,21.1,,0.4,,,,,"no swap"
 torino_acq_16,top,signoff,21.1,,0.4,,0,7312,,"SIGNOFF PASS (29 passed, record 15 of 15); every project script passes; flat timing func +21.1/+0.4 ps, shift +2359.7/+4.4 ps; release 1.0"
+torino_acq_eco1_01,top,eco1_route,,,,0,0,,,"ECO 1 on torino_acq_16's final database: 4 gates in the sites of 5 fill cells; 1.0 wires kept: 800 router violations over the die after pass 1 (stopped); every net routed again from its 1.0 guide: 15,807 to 0 in 7 passes; 62.5 min, 21.8 GiB"
+torino_acq_eco1_01,top,eco1_hold,15.4,0.0,3.6,,,,,"extraction after the route: hold -0.8 ps at FF (spine stage 0 from the sequencer); 2 sequencer registers LVT to RVT"
+torino_acq_eco1_01,top,signoff,15.4,,3.6,,0,7312,,"SIGNOFF OPEN (31 passed; goal nets_rerouted 22,305 against 24 open); record written; scan, SLVT, clock match, flat timing, four-state, bank checks pass; hand-off 1.1 (LEF equal to 1.0's)"

@@ -24,7 +24,7 @@ ci-function: check-model
 	$(MAKE) --no-print-directory top-mutant-proofs
 	$(MAKE) --no-print-directory eco1-src
 	signoff run signoff/torino_acq_eco1.toml --only lock,design,bench --out $(CI_OUT)/eco1_function
-	scripts/four_state_sim.sh build/eco1/src/rtl
+	$(MAKE) --no-print-directory eco1-four-state
 
 ci-flow:
 	$(MAKE) --no-print-directory tile-place

@@ -60,9 +60,8 @@ tile_job() {
   step bank_checks make --no-print-directory top-bank-checks || status=1
   step mutant_proofs make --no-print-directory top-mutant-proofs || status=1
   step eco1_source make --no-print-directory eco1-src || return 1
-  step eco1_four_state scripts/four_state_sim.sh build/eco1/src/rtl || status=1
-  step eco1_bank_checks make --no-print-directory top-bank-checks BANK_CHECKS_RTL=build/eco1/src/rtl \
-    BANK_CHECKS_OUT=build/bank_checks_eco1 || status=1
+  step eco1_four_state make --no-print-directory eco1-four-state || status=1
+  step eco1_bank_checks make --no-print-directory eco1-bank-checks || status=1
   return $status
 }
 
@@ -70,16 +69,14 @@ tile_job() {
 # read it. Its route (about 20 GiB) runs beside the 1.0 top's own scripts.
 eco1_job() {
   local status=0
-  local results=build/flow_eco1/results/asap7/torino_acq/base
   step eco1_build make --no-print-directory eco1 || return 1
   step eco1_handoff make --no-print-directory handoff-eco1 || status=1
   step eco1_signoff signoff run signoff/torino_acq_eco1.toml || status=1
-  step eco1_scan make --no-print-directory top-scan STAGE_DB=6_final TOP_RESULTS=$results || status=1
-  step eco1_slvt make --no-print-directory top-slvt TOP_RESULTS=$results || status=1
-  step eco1_clock_match make --no-print-directory top-clock-match CLOCK_DB=6_final TOP_BUILD=build/flow_eco1 || status=1
+  step eco1_scan make --no-print-directory eco1-scan || status=1
+  step eco1_slvt make --no-print-directory eco1-slvt || status=1
+  step eco1_clock_match make --no-print-directory eco1-clock-match || status=1
   wait_for tile_signoff || status=1
-  step eco1_flat_timing make --no-print-directory top-flat-timing FLAT_TOP=build/signoff/torino_acq_eco1 \
-    FLAT_DIR=build/flat_eco1 || status=1
+  step eco1_flat_timing make --no-print-directory eco1-flat-timing || status=1
   return $status
 }
 

@@ -55,28 +55,26 @@ names = ["res_tdata[51]", "res_tdata[52]", "res_tdata[53]", "res_tdata[54]", "re
 reason = "Bits 63:51 of a result beat are 0 by the specification, and the slave answers only OKAY or SLVERR, whose low response bit is 0."
 
 # ECO 1 on the 1.0 final database (eco/window_read.tcl). The layout has no
-# spare cells, so the four gates of the fix take the place of fill and decap
+# spare cells, so the four gates of the fix take the sites of fill and decap
 # cells, and the base layers change.
 [frozen]
 start = "$start/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["FILLER_531_728", "FILLER_531_734", "FILLER_533_717", "FILLER_532_862", "FILLER_526_726"]
-reason = "The new gates of ECO 1 take the sites of the fill and decap cells listed, which the 1.0 layout had there; the gaps that they leave are filled again."
 
-# Four gates, and at most two fill cells in each of the three runs that a
-# gate takes only in part (runs/torino_acq_eco1/torino_acq_eco1_01.rst)
+# The changed cone of the patched RTL (runs/torino_acq_eco1/torino_acq_eco1_01.rst):
+# four gates and no cell of 1.0 taken away, and 24 nets routed again, the 10
+# whose terms change and the 14 of the cells beside the gates.
 [[goal]]
 figure = "cells_added"
-max = 10
+max = 4
 
-# The five fill and decap cells under the gates
 [[goal]]
 figure = "cells_removed"
-max = 5
+max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 0
+max = 24
 
 # Committed 1.1 views against the ones that `make handoff-eco1` writes from
 # the ECO's final database (views/README.rst).

@@ -20,6 +20,21 @@ configuration, and a hand-off step in `make signoff`; no other file that
 the flow reads differs from commit f31049e. Release 1.0 is commit e9e4508,
 tagged `v1.0`; CI passed on it.
 
+**Release 1.1 (ECO 1), not yet signed off.** Release 1.0 answers a window
+read with another read's word, and OKAY, when two AXI resets withdraw reads
+while the first waits for an aborted search to drain (design review row A11).
+ECO 1 fixes the core bridge on the 1.0 layout: the RTL and bench changes are
+patches in `eco/` that `make` applies to a copy, and the layout change is a
+script on the 1.0 final database that adds four gates in the sites of five
+fill cells, routes, and mends hold by Vt swaps. On release 1.0's databases
+(run `torino_acq_eco1_01`, record in `runs/torino_acq_eco1/`) the ECO's
+sign-off configuration `signoff/torino_acq_eco1.toml` gives SIGNOFF OPEN:
+31 checks pass and the goal on rerouted nets is open, because the detailed
+router could not keep the 1.0 wires and every net was routed again in
+detail from its 1.0 guide. The new bench run `withdrawn_reads` fails on the
+1.0 bridge and passes on 1.1's. The whole `make signoff` of a clean
+checkout with the ECO in it has not run yet, so release 1.1 is not cut.
+
 ![Routed torino_acq, run torino_acq_16](runs/torino_acq/torino_acq_16_final.png)
 
 The routed top of run `torino_acq_16` (524.88 x 349.92 um): standard cells
@@ -37,27 +52,32 @@ f31049e from a fresh clone (record in `runs/torino_acq/torino_acq_16.rst`),
 whose every sign-off figure equals that of run `torino_acq_15` (commit
 c133083). The records give the figures in `runs/signoff.csv`.
 
-| Target | Requirement | Tile (`acq_tile_15`, signoff) | Top (`torino_acq_16`, signoff) |
-|---|---|---|---|
-| Core clock at SS, setup | 889 ps, WNS >= 0 | +7.9 ps | +21.1 ps (flat timing across both levels: +21.1 ps, `make top-flat-timing`) |
-| Hold | >= 0 | +3.6 ps (FF) | +0.4 ps (FF), +12.2 ps (TT), +10.1 ps (SS); flat: +0.4 ps func, +4.4 ps shift (FF) |
-| Search time | <= 95,000 cycles | - | 68,262 cycles (top bench workload) |
-| Cells | planned sizes corrected to measured counts | 20,132 synthesized, 22,254 placed | 43,917 synthesized, 51,421 in the final netlist |
-| Cells at both levels | about 223,000 planned | 8 tiles | 204,973 synthesized, 229,453 placed (8 x the tile plus the top's own; placed cells are the final netlist's cells, repair and clock buffers included, tap and fill cells not) |
-| Die | tile <= 7,750 um2, top about 525 x 350 um | 108.594 x 68.04 um (7,388.7 um2) | 524.88 x 349.92 um |
-| Tile utilization | 54% | 58.2% routed (54% at synthesis) | - |
-| Routing layers | tile M1-M6, top M1-M7 | M2-M6, 0 router violations | M2-M7, clocks M5-M7, 0 router violations |
-| DRC, LVS | clean | pass, pass | pass (0 violations), pass |
-| Slew, capacitance | Liberty limits | pass | pass |
-| SLVT share | <= 35% | 15.0% (`make tile-slvt`) | 14.1% (`make top-slvt`) |
-| Static IR drop | tile 1.0%, top 2.0% | 0.42% at 16.47 mW | 0.80% at 219.4 mW (SRAM power assumed) |
-| Scan chains | <= 1,024 flops | 5, longest 942, shift simulated (`make tile-scan`) | 48, longest 991, 660 on `axi_clk`, shift simulated (`make top-scan`) |
-| Clock slew at flops (TT) | <= 60 ps | 34.8 ps | 28.9 ps (run 09: 170.6 ps) |
-| Port skew | <= 44.45 ps | 22.7 ps | 24.4 ps (core, SS), 9.9 ps (AXI) |
-| AXI and core trees at crossings | within 30 ps, SS and FF | - | AXI 3.1 ps behind at SS, 18.6 ps ahead at FF (`make top-clock-match`) |
-| Register file | report area and read slack | 2,483.3 um2; read +491.9 ps SS, +31.0 ps FF (`make tile-regfile`) | - |
-| Mutants caught | 85% of 30, 70% of 20 control | 100%, 100% | 100%, 85% (98 and 101 proved equivalent, 104 caught by `make top-bank-checks`) |
-| Coverage, lines and branches | 90% | 100%, 100% | 99.8%, 99.7% |
+The release 1.1 column comes from run `torino_acq_eco1_01`, ECO 1 on the
+databases of run `torino_acq_16` (ECO scripts of commit 26d678a; record in
+`runs/torino_acq_eco1/torino_acq_eco1_01.rst`).
+
+| Target | Requirement | Tile (`acq_tile_15`, signoff) | Top 1.0 (`torino_acq_16`, signoff) | Top 1.1 (`torino_acq_eco1_01`, signoff) |
+|---|---|---|---|---|
+| Core clock at SS, setup | 889 ps, WNS >= 0 | +7.9 ps | +21.1 ps (flat timing across both levels: +21.1 ps, `make top-flat-timing`) | +15.4 ps (flat: +15.4 ps, `make eco1-flat-timing`) |
+| Hold | >= 0 | +3.6 ps (FF) | +0.4 ps (FF), +12.2 ps (TT), +10.1 ps (SS); flat: +0.4 ps func, +4.4 ps shift (FF) | +3.6 ps (FF), +12.2 ps (TT), +11.2 ps (SS); flat: +3.6 ps func, +4.3 ps shift (FF) |
+| Search time | <= 95,000 cycles | - | 68,262 cycles (top bench workload) | 68,262 cycles |
+| Cells | planned sizes corrected to measured counts | 20,132 synthesized, 22,254 placed | 43,917 synthesized, 51,421 in the final netlist | 43,304 synthesized (patched RTL), 51,425 in the final netlist |
+| Cells at both levels | about 223,000 planned | 8 tiles | 204,973 synthesized, 229,453 placed (8 x the tile plus the top's own; placed cells are the final netlist's cells, repair and clock buffers included, tap and fill cells not) | 229,457 placed |
+| Die | tile <= 7,750 um2, top about 525 x 350 um | 108.594 x 68.04 um (7,388.7 um2) | 524.88 x 349.92 um | the same |
+| Tile utilization | 54% | 58.2% routed (54% at synthesis) | - | - |
+| Routing layers | tile M1-M6, top M1-M7 | M2-M6, 0 router violations | M2-M7, clocks M5-M7, 0 router violations | the same, 0 router violations |
+| DRC, LVS | clean | pass, pass | pass (0 violations), pass | pass, pass |
+| Slew, capacitance | Liberty limits | pass | pass | pass |
+| SLVT share | <= 35% | 15.0% (`make tile-slvt`) | 14.1% (`make top-slvt`) | 14.1% (`make eco1-slvt`) |
+| Static IR drop | tile 1.0%, top 2.0% | 0.42% at 16.47 mW | 0.80% at 219.4 mW (SRAM power assumed) | 0.80% at 219.4 mW (SRAM power assumed) |
+| Scan chains | <= 1,024 flops | 5, longest 942, shift simulated (`make tile-scan`) | 48, longest 991, 660 on `axi_clk`, shift simulated (`make top-scan`) | the same chains, shift simulated (`make eco1-scan`) |
+| Clock slew at flops (TT) | <= 60 ps | 34.8 ps | 28.9 ps (run 09: 170.6 ps) | 29.0 ps |
+| Port skew | <= 44.45 ps | 22.7 ps | 24.4 ps (core, SS), 9.9 ps (AXI) | 24.1 ps (core, SS), 9.3 ps (AXI) |
+| AXI and core trees at crossings | within 30 ps, SS and FF | - | AXI 3.1 ps behind at SS, 18.6 ps ahead at FF (`make top-clock-match`) | 3.7 ps behind at SS, 18.1 ps ahead at FF (`make eco1-clock-match`) |
+| Register file | report area and read slack | 2,483.3 um2; read +491.9 ps SS, +31.0 ps FF (`make tile-regfile`) | - | - |
+| Mutants caught | 85% of 30, 70% of 20 control | 100%, 100% | 100%, 85% (98 and 101 proved equivalent, 104 caught by `make top-bank-checks`) | 100%, 85% (the same survivors; `make eco1-bank-checks` passes) |
+| Coverage, lines and branches | 90% | 100%, 100% | 99.8%, 99.7% | 99.8%, 99.7% |
+| ECO size | the changed cone | - | - | 4 cells added, 0 removed, 2 Vt swaps, 0 moved; 22,305 nets routed again against a goal of 24 (open) |
 
 ## Status
 
@@ -136,9 +156,47 @@ Closed at this commit:
   router stops there on DRT-1231. On the release run it took hold at FF
   from -21.8 ps to +0.4 ps in one round (63.7 minutes, 21.2 GiB, 0 router
   violations), as on `torino_acq_15`.
-- `signoff/pending` is empty.
+- ECO 1 (release 1.1), in run `torino_acq_eco1_01` on release 1.0's
+  databases: the top bench run `withdrawn_reads` fails on the 1.0 bridge
+  (three `BENCH FAIL` lines, read 3 answered with read 1's word) and passes
+  on the patched RTL with the nine runs of 1.0; the ECO configuration plants
+  the 1.0 bridge as a fault, which that run catches. The ECO's layout keeps
+  ports, pins, outline, clock tree and placement (`frozen` 6 of 6), the
+  netlist is proved equal to the synthesis of the patched RTL and to that
+  RTL, and every figure of the 1.0 top's sign-off holds on it (table
+  above). `make eco1-scan`, `make eco1-slvt`, `make eco1-clock-match`, `make
+  eco1-flat-timing`, `make eco1-four-state` and `make eco1-bank-checks`
+  pass on it. `make handoff-eco1` wrote the 1.1 hand-off, whose LEF and
+  Liberty views and manifest are committed in `views/1.1` with a
+  `[[rebuilt]]` table in the ECO configuration (the LEF equals 1.0's).
+- The documents describe 1.1: the specification (section "Resets") derives
+  the bound on a withdrawn read, 8 core cycles against the 12 of the
+  shortest gap between requests, and states the START_ERR boundary and the
+  code-sum range at 80 taps; the interface rows W6, W9 and X2 and the design
+  review rows A11 to A13 say where 1.0 differs.
 
-Open (weaknesses of the signed-off design, listed, not failing):
+Open (ECO 1 and release 1.1):
+
+- `signoff/torino_acq_eco1.toml` gives SIGNOFF OPEN, not PASS: its goal
+  `nets_rerouted` (24, the changed cone and the cells beside it) reads
+  22,305. With the 1.0 wires kept, the detailed router found 800 spacing
+  violations at pins over the whole die and mended 13 in a fifth of it, so
+  every net is routed again in detail from its 1.0 guide, as in the 1.0 ECO
+  (pending row in `signoff/pending`; cause not found).
+- The whole `make signoff` of a clean checkout, which now builds both 1.0
+  levels, then the ECO, and signs off all three with the project scripts on
+  the ECO, has not run; run `torino_acq_eco1_01` reused release 1.0's
+  databases and had the four gate instances renamed by hand in its route
+  stage's database (record). Release 1.1 is cut from that whole run.
+- The ten top bench runs take about 39 s of CPU together, against the 40 s
+  that sign-off advises; on a loaded machine its bench check reported 41 s.
+- CI runs the ECO configuration's lock, design and bench checks and the
+  four-state run on the patched RTL; its coverage and mutants run only in
+  `make signoff`, since CI is already over 20 minutes.
+- Not covered by a bench run: a refused START across a core reset (the
+  START_ERR boundary of design review row A12).
+
+Open (weaknesses of the signed-off design 1.0, listed, not failing):
 
 - Hold at FF is met by 0.4 ps at the top (spine stage 0 inputs from the
   sequencer): the ECO repairs to 10 ps on the extraction before its route,
@@ -154,8 +212,8 @@ Open (weaknesses of the signed-off design, listed, not failing):
   path of the top does).
 - The hand-off step of `make signoff` (before the top's sign-off) came with
   the release commit, after the release run; it is the `make handoff`
-  target that ran by hand on that run, but no whole `make signoff` has run
-  it yet.
+  target that ran by hand on that run. No whole `make signoff` recorded in
+  `runs/` has run it yet.
 
 ## Hand-off
 
@@ -165,6 +223,11 @@ table compares it with `views/`), with the run names `make-signoff`. For a
 release, write it again with the runs' names:
 
     make handoff HANDOFF_RUN=torino_acq_16 HANDOFF_TILE_RUN=acq_tile_20
+
+For release 1.1, `make handoff-eco1` writes the same files from the ECO's
+final database into `build/handoff_eco1` (`ECO1_HANDOFF_RUN` and
+`ECO1_HANDOFF_TILE` name the runs); `views/1.1` holds its LEF, Liberty and
+manifest from run `torino_acq_eco1_01`.
 
 It holds the top's GDS (the tile merged in), both levels' LEF, Liberty at
 SS, TT and FF, synthesized and final netlists, SPEF, SDC by mode, the tile's
@@ -187,6 +250,7 @@ they were written, so their checksums change on every rebuild. The integration n
 | `scripts/` | the project's own checks, the sign-off script, hand-off |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `views/` | the committed LEF and Liberty views of both levels and the release hand-off's manifest (generated; runs `acq_tile_15` and `torino_acq_16`) |
+| `eco/` | ECO 1 (release 1.1): the RTL and bench patches, the layout scripts on the 1.0 final database, their make rules |
 | `runs/` | table of runs, run records and layout pictures |
 
 ## Tools
@@ -194,18 +258,22 @@ they were written, so their checksums change on every rebuild. The integration n
 The flow needs the tools installed on the build machine: OpenROAD and
 OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`, Verilator,
 Icarus Verilog, SymbiYosys with ABC, KLayout, Python 3 with NumPy, GNU time (`/usr/bin/time`,
-which `make signoff` uses for each step's peak memory), and the ASAP7 platform of ORFS. Sign-off is the installed `signoff` command, which the project needs
+which `make signoff` uses for each step's peak memory), GNU patch (which applies the ECO's patches),
+and the ASAP7 platform of ORFS. Sign-off is the installed `signoff` command, which the project needs
 and does not contain.
 
 ## Commands
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, model tests, design, bench, coverage and mutants at both levels, the four-state run, the bank checks and mutant proofs, both levels through global placement with their checks, early sign-off of both levels |
+| `make ci` | the test command: lock, model tests, design, bench, coverage and mutants at both levels, the four-state run, the bank checks and mutant proofs, lock, design and bench of the ECO 1 configuration and the four-state run on its patched RTL, both levels through global placement with their checks, early sign-off of both levels |
 | `make tile` | tile from RTL to GDS and abstract views, with the ECO and Vt-swap stages |
 | `make top` | top from RTL to GDS, using the tile's views |
 | `make signoff` | both levels side by side from a clean checkout to GDS (`scripts/signoff_all.sh`), each level's `signoff` run when its build ends (the top's after its hand-off into `build/handoff`), and the project's scripts; stage times in `build/signoff_logs/times.csv` and each build's `stamps/times.csv` |
 | `make handoff` | the hand-off views of one run of each level, with their manifest |
+| `make eco1` | ECO 1 on the 1.0 top's final database: the patched copy of the RTL and bench in `build/eco1/src`, its synthesis, the gates, their route, the fill, the hold swaps and the final GDS in `build/flow_eco1` (`make top` builds it too) |
+| `make handoff-eco1` | the hand-off of release 1.1 from the ECO's final database into `build/handoff_eco1` |
+| `make eco1-image` | a picture of the ECO's window with the new gates marked |
 | `make top-bank-checks` | the top bench with the peak-enable assertion bound into the bank, on the runs that abort a search |
 | `make top-mutant-proofs` | proofs that control mutants 98 and 101 are equivalent to the RTL |
 | `make top-clock-slew STAGE_DB=4_cts` | flop clock-pin slew at TT against 48 ps (the 60 ps limit less 20%), from the placement or global-route estimate or the final extraction |
