@@ -224,17 +224,18 @@ release, write it again with the runs' names:
 
     make handoff HANDOFF_RUN=torino_acq_16 HANDOFF_TILE_RUN=acq_tile_20
 
-For release 1.1, `make handoff-eco1` writes the same files from the ECO's
-final database into `build/handoff_eco1` (`ECO1_HANDOFF_RUN` and
-`ECO1_HANDOFF_TILE` name the runs); `views/1.1` holds its LEF, Liberty and
-manifest from run `torino_acq_eco1_01`.
-
 It holds the top's GDS (the tile merged in), both levels' LEF, Liberty at
 SS, TT and FF, synthesized and final netlists, SPEF, SDC by mode, the tile's
 register-file report and `MANIFEST` with each file's size and SHA-256. The
 committed `views/MANIFEST` is that of release 1.0, so a rebuild can be
 compared with it file by file; the GDS and SPEF carry the time at which
 they were written, so their checksums change on every rebuild. The integration notes say how to use them.
+
+For release 1.1, `make handoff-eco1` writes the same files from the ECO's
+final database into `build/handoff_eco1` (`ECO1_HANDOFF_RUN` and
+`ECO1_HANDOFF_TILE` name the runs), and `make signoff` writes it before the
+ECO's sign-off. `views/1.1` holds its LEF, Liberty views and manifest from
+run `torino_acq_eco1_01`.
 
 ## Layout of the repository
 
@@ -269,7 +270,7 @@ and does not contain.
 | `make ci` | the test command: lock, model tests, design, bench, coverage and mutants at both levels, the four-state run, the bank checks and mutant proofs, lock, design and bench of the ECO 1 configuration and the four-state run on its patched RTL, both levels through global placement with their checks, early sign-off of both levels |
 | `make tile` | tile from RTL to GDS and abstract views, with the ECO and Vt-swap stages |
 | `make top` | top from RTL to GDS, using the tile's views |
-| `make signoff` | both levels side by side from a clean checkout to GDS (`scripts/signoff_all.sh`), each level's `signoff` run when its build ends (the top's after its hand-off into `build/handoff`), and the project's scripts; stage times in `build/signoff_logs/times.csv` and each build's `stamps/times.csv` |
+| `make signoff` | both levels side by side from a clean checkout to GDS (`scripts/signoff_all.sh`), each level's `signoff` run when its build ends (the top's after its hand-off into `build/handoff`), and the project's scripts, then ECO 1 on the 1.0 top with its hand-off, its `signoff` run and the project's scripts on it; stage times in `build/signoff_logs/times.csv` and each build's `stamps/times.csv` |
 | `make handoff` | the hand-off views of one run of each level, with their manifest |
 | `make eco1` | ECO 1 on the 1.0 top's final database: the patched copy of the RTL and bench in `build/eco1/src`, its synthesis, the gates, their route, the fill, the hold swaps and the final GDS in `build/flow_eco1` (`make top` builds it too) |
 | `make handoff-eco1` | the hand-off of release 1.1 from the ECO's final database into `build/handoff_eco1` |
