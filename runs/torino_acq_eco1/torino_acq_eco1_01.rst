@@ -95,7 +95,17 @@ the fill in place and with it taken out::
   eolKeepOut           0      6      4      0
 
 Its second pass mended 13 of them in the first fifth of the die (``Completing
-20% with 787 violations``) before it was stopped. The next smallest step that
+20% with 787 violations``) before it was stopped. The same router on the
+unchanged 1.0 final database, fill out and no net to route, reports the same
+spacing markers in its first pass, so they are not made by the ECO::
+
+  [INFO DRT-0199]   Number of violations = 771.
+  Viol/Layer          M1     M2
+  Metal Spacing      299    472
+
+Sign-off's routing check finds no violation on that database, so the
+router's first pass flags wiring of 1.0 that the checker accepts; the cause
+is not found. The next smallest step that
 worked is the one of the 1.0 ECO: every net is routed again in detail from
 its guide, the 24 nets from their new guides and all others from those of
 1.0, with the fill out during the route and put back under its own names
@@ -208,6 +218,8 @@ Not done in this run
 - The whole ``make signoff`` of a clean checkout with the ECO in it, which
   release 1.1 needs, has not run. This run reused release 1.0's databases,
   and its route stage's database had its four instances renamed by hand.
-- ``nets_rerouted`` is open: the detailed router keeps no 1.0 wire without
-  violations, for a cause not found (the violations lie at pins over the
-  whole die, with the fill in and out).
+- ``nets_rerouted`` is open: the detailed router's first pass flags 771 M1
+  and M2 spacing markers on the unchanged 1.0 wiring, which sign-off's
+  routing check accepts, and then rips up nets to mend them. A route that
+  keeps the 1.0 wires and stops after that first pass, judged by sign-off,
+  has not been tried in a whole run.

@@ -180,9 +180,11 @@ Open (ECO 1 and release 1.1):
 - `signoff/torino_acq_eco1.toml` gives SIGNOFF OPEN, not PASS: its goal
   `nets_rerouted` (24, the changed cone and the cells beside it) reads
   22,305. With the 1.0 wires kept, the detailed router found 800 spacing
-  violations at pins over the whole die and mended 13 in a fifth of it, so
-  every net is routed again in detail from its 1.0 guide, as in the 1.0 ECO
-  (pending row in `signoff/pending`; cause not found).
+  violations over the whole die and mended 13 in a fifth of it, so every
+  net is routed again in detail from its 1.0 guide, as in the 1.0 ECO
+  (pending row in `signoff/pending`). The same router flags 771 of them on
+  the unchanged 1.0 database, which sign-off's routing check accepts; the
+  cause is not found.
 - The whole `make signoff` of a clean checkout, which now builds both 1.0
   levels, then the ECO, and signs off all three with the project scripts on
   the ECO, has not run; run `torino_acq_eco1_01` reused release 1.0's
