@@ -61,9 +61,10 @@ reason = "Bits 63:51 of a result beat are 0 by the specification, and the slave 
 start = "$start/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 
-# The changed cone of the patched RTL (runs/torino_acq_eco1/torino_acq_eco1_01.rst):
-# four gates and no cell of 1.0 taken away, and 24 nets routed again, the 10
-# whose terms change and the 14 of the cells beside the gates.
+# The changed cone of the patched RTL (runs/torino_acq_eco1/torino_acq_eco1_02.rst):
+# four gates and no cell of 1.0 taken away, and 28 nets routed again, the 10
+# whose terms change, the 14 of the cells beside the gates and the 4 whose
+# 1.0 wires cross a gate on M1 or M2.
 [[goal]]
 figure = "cells_added"
 max = 4
@@ -74,7 +75,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 24
+max = 28
 
 # Committed 1.1 views against the ones that `make handoff-eco1` writes from
 # the ECO's final database (views/README.rst).
