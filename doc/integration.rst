@@ -232,19 +232,18 @@ Release 1.1 is ECO 1 on the layout of release 1.0, which changes the
 accumulator read window's behaviour after AXI resets (specification, section
 "Resets"). Its hand-off is written by ``make handoff-eco1`` into
 ``build/handoff_eco1`` from the ECO's final database, with the same files.
-Run torino_acq_eco1_01 is the ECO on the databases of release 1.0 and is not
-yet signed off (SIGNOFF OPEN on the goal for rerouted nets). From it:
+Run torino_acq_eco1_02 is the ECO on the databases of release 1.0; release
+1.1 is cut only from a whole ``make signoff`` of a clean checkout, which has
+not run yet. From run torino_acq_eco1_02:
 
 - The ports, pins, outline, clock tree and placement of 1.0 are unchanged,
   and the top's LEF is byte for byte that of 1.0. Four gates take the sites
-  of five fill and decap cells, and two sequencer registers take RVT in
-  place of LVT.
+  of five fill and decap cells, and three sequencer registers take RVT in
+  place of LVT. 24 signal nets have new wires; every other wire is that of
+  1.0.
 - The Liberty views change in area (70,674.3 against 70,673.9 um2) and in
-  arc values, because every net was routed again. At SS, 23 of 1,204 tables
-  move by more than 5 ps. The hold constraints of ``scan_in[6]`` and
-  ``scan_in[7]`` move by about 180 ps in opposite directions, and these are
-  ``shift`` ports with 2 ns budgets. The mean clock latencies at the port
-  registers move by 1 ps or less.
+  arc values by at most 0.2 ps, in each of the 1,204 tables at SS, TT and
+  FF.
 - The tile's views, GDS and netlist are those of 1.0.
 
 The 1.1 LEF, Liberty views and manifest are committed in ``views/1.1``. The

@@ -103,3 +103,6 @@ torino_acq_16,top,signoff,21.1,,0.4,,0,7312,,"SIGNOFF PASS (29 passed, record 15
 torino_acq_eco1_01,top,eco1_route,,,,0,0,,,"ECO 1 on torino_acq_16's final database: 4 gates in the sites of 5 fill cells; 1.0 wires kept: 800 router violations over the die after pass 1 (stopped); every net routed again from its 1.0 guide: 15,807 to 0 in 7 passes; 62.5 min, 21.8 GiB"
 torino_acq_eco1_01,top,eco1_hold,15.4,0.0,3.6,,,,,"extraction after the route: hold -0.8 ps at FF (spine stage 0 from the sequencer); 2 sequencer registers LVT to RVT"
 torino_acq_eco1_01,top,signoff,15.4,,3.6,,0,7312,,"SIGNOFF OPEN (31 passed; goal nets_rerouted 22,305 against 24 open); record written; scan, SLVT, clock match, flat timing, four-state, bank checks pass; hand-off 1.1 (LEF equal to 1.0's)"
+torino_acq_eco1_02,top,eco1_route,,,,0,0,,,"ECO 1 on torino_acq_16's final database, 1.0 wires kept: 28 nets routed again (cone 10, cells beside 14, 4 crossing a gate on M1/M2); clock nets' non-default rules off for the route and their 1.0 wires put back; 73 router violations after pass 1, 0 after pass 2; 28.4 min, 20.2 GiB"
+torino_acq_eco1_02,top,eco1_hold,21.1,0.0,3.7,,,,,"extraction after the route: setup +21.1, hold +0.4 ps (the 1.0 figures); 3 sequencer registers LVT to RVT"
+torino_acq_eco1_02,top,signoff,21.1,,3.7,,0,7312,,"SIGNOFF PASS (32 passed; nets_rerouted 24 of at most 28); record written; scan, SLVT, clock match, four-state, bank checks pass; hand-off 1.1 (LEF equal to 1.0's, Liberty within 0.2 ps of 1.0's)"

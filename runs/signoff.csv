@@ -30,10 +30,10 @@ torino_acq_eco1,core_area_um2,181781
 torino_acq_eco1,die_area_um2,183666
 torino_acq_eco1,excepted_endpoints,96
 torino_acq_eco1,exceptions,6
-torino_acq_eco1,hold_slack_ns,0.003645
+torino_acq_eco1,hold_slack_ns,0.003743
 torino_acq_eco1,period_ns,0.889
-torino_acq_eco1,power_mw,219.404
-torino_acq_eco1,setup_slack_ns,0.015422
+torino_acq_eco1,power_mw,219.407
+torino_acq_eco1,setup_slack_ns,0.021122
 torino_acq_eco1,synth_cells,43304
 torino_acq_eco1,timed_endpoints,37000
-torino_acq_eco1,wire_length_um,554255
+torino_acq_eco1,wire_length_um,554246

@@ -20,20 +20,20 @@ configuration, and a hand-off step in `make signoff`; no other file that
 the flow reads differs from commit f31049e. Release 1.0 is commit e9e4508,
 tagged `v1.0`; CI passed on it.
 
-**Release 1.1 (ECO 1), not yet signed off.** Release 1.0 answers a window
+**Release 1.1 (ECO 1), not yet cut.** Release 1.0 answers a window
 read with another read's word, and OKAY, when two AXI resets withdraw reads
 while the first waits for an aborted search to drain (design review row A11).
 ECO 1 fixes the core bridge on the 1.0 layout: the RTL and bench changes are
 patches in `eco/` that `make` applies to a copy, and the layout change is a
 script on the 1.0 final database that adds four gates in the sites of five
-fill cells, routes, and mends hold by Vt swaps. On release 1.0's databases
-(run `torino_acq_eco1_01`, record in `runs/torino_acq_eco1/`) the ECO's
-sign-off configuration `signoff/torino_acq_eco1.toml` gives SIGNOFF OPEN:
-31 checks pass and the goal on rerouted nets is open, because the detailed
-router could not keep the 1.0 wires and every net was routed again in
-detail from its 1.0 guide. The new bench run `withdrawn_reads` fails on the
-1.0 bridge and passes on 1.1's. The whole `make signoff` of a clean
-checkout with the ECO in it has not run yet, so release 1.1 is not cut.
+fill cells, routes the 28 nets of the changed cone among the kept 1.0 wires
+of all others, and mends hold by Vt swaps. On release 1.0's databases (run
+`torino_acq_eco1_02`, record in `runs/torino_acq_eco1/`) the ECO's sign-off
+configuration `signoff/torino_acq_eco1.toml` gives SIGNOFF PASS (32 checks passed), with 24
+nets routed again against the cone's bound of 28. The new bench run
+`withdrawn_reads` fails on the 1.0 bridge and passes on 1.1's. The whole
+`make signoff` of a clean checkout with the ECO in it has not run yet, so
+release 1.1 is not cut.
 
 ![Routed torino_acq, run torino_acq_16](runs/torino_acq/torino_acq_16_final.png)
 
@@ -52,14 +52,14 @@ f31049e from a fresh clone (record in `runs/torino_acq/torino_acq_16.rst`),
 whose every sign-off figure equals that of run `torino_acq_15` (commit
 c133083). The records give the figures in `runs/signoff.csv`.
 
-The release 1.1 column comes from run `torino_acq_eco1_01`, ECO 1 on the
-databases of run `torino_acq_16` (ECO scripts of commit 26d678a; record in
-`runs/torino_acq_eco1/torino_acq_eco1_01.rst`).
+The release 1.1 column comes from run `torino_acq_eco1_02`, ECO 1 on the
+databases of run `torino_acq_16` (ECO scripts of commit 5cd3b67; record in
+`runs/torino_acq_eco1/torino_acq_eco1_02.rst`).
 
-| Target | Requirement | Tile (`acq_tile_15`, signoff) | Top 1.0 (`torino_acq_16`, signoff) | Top 1.1 (`torino_acq_eco1_01`, signoff) |
+| Target | Requirement | Tile (`acq_tile_15`, signoff) | Top 1.0 (`torino_acq_16`, signoff) | Top 1.1 (`torino_acq_eco1_02`, signoff) |
 |---|---|---|---|---|
-| Core clock at SS, setup | 889 ps, WNS >= 0 | +7.9 ps | +21.1 ps (flat timing across both levels: +21.1 ps, `make top-flat-timing`) | +15.4 ps (flat: +15.4 ps, `make eco1-flat-timing`) |
-| Hold | >= 0 | +3.6 ps (FF) | +0.4 ps (FF), +12.2 ps (TT), +10.1 ps (SS); flat: +0.4 ps func, +4.4 ps shift (FF) | +3.6 ps (FF), +12.2 ps (TT), +11.2 ps (SS); flat: +3.6 ps func, +4.3 ps shift (FF) |
+| Core clock at SS, setup | 889 ps, WNS >= 0 | +7.9 ps | +21.1 ps (flat timing across both levels: +21.1 ps, `make top-flat-timing`) | +21.1 ps (flat: +21.1 ps, `make eco1-flat-timing`) |
+| Hold | >= 0 | +3.6 ps (FF) | +0.4 ps (FF), +12.2 ps (TT), +10.1 ps (SS); flat: +0.4 ps func, +4.4 ps shift (FF) | +3.7 ps (FF), +12.2 ps (TT), +9.5 ps (SS); flat: +3.7 ps func, +4.2 ps shift (FF) |
 | Search time | <= 95,000 cycles | - | 68,262 cycles (top bench workload) | 68,262 cycles |
 | Cells | planned sizes corrected to measured counts | 20,132 synthesized, 22,254 placed | 43,917 synthesized, 51,421 in the final netlist | 43,304 synthesized (patched RTL), 51,425 in the final netlist |
 | Cells at both levels | about 223,000 planned | 8 tiles | 204,973 synthesized, 229,453 placed (8 x the tile plus the top's own; placed cells are the final netlist's cells, repair and clock buffers included, tap and fill cells not) | 229,457 placed |
@@ -71,13 +71,13 @@ databases of run `torino_acq_16` (ECO scripts of commit 26d678a; record in
 | SLVT share | <= 35% | 15.0% (`make tile-slvt`) | 14.1% (`make top-slvt`) | 14.1% (`make eco1-slvt`) |
 | Static IR drop | tile 1.0%, top 2.0% | 0.42% at 16.47 mW | 0.80% at 219.4 mW (SRAM power assumed) | 0.80% at 219.4 mW (SRAM power assumed) |
 | Scan chains | <= 1,024 flops | 5, longest 942, shift simulated (`make tile-scan`) | 48, longest 991, 660 on `axi_clk`, shift simulated (`make top-scan`) | the same chains, shift simulated (`make eco1-scan`) |
-| Clock slew at flops (TT) | <= 60 ps | 34.8 ps | 28.9 ps (run 09: 170.6 ps) | 29.0 ps |
-| Port skew | <= 44.45 ps | 22.7 ps | 24.4 ps (core, SS), 9.9 ps (AXI) | 24.1 ps (core, SS), 9.3 ps (AXI) |
-| AXI and core trees at crossings | within 30 ps, SS and FF | - | AXI 3.1 ps behind at SS, 18.6 ps ahead at FF (`make top-clock-match`) | 3.7 ps behind at SS, 18.1 ps ahead at FF (`make eco1-clock-match`) |
+| Clock slew at flops (TT) | <= 60 ps | 34.8 ps | 28.9 ps (run 09: 170.6 ps) | 28.9 ps |
+| Port skew | <= 44.45 ps | 22.7 ps | 24.4 ps (core, SS), 9.9 ps (AXI) | 24.4 ps (core, SS), 9.9 ps (AXI) |
+| AXI and core trees at crossings | within 30 ps, SS and FF | - | AXI 3.1 ps behind at SS, 18.6 ps ahead at FF (`make top-clock-match`) | 3.5 ps behind at SS, 18.3 ps ahead at FF (`make eco1-clock-match`) |
 | Register file | report area and read slack | 2,483.3 um2; read +491.9 ps SS, +31.0 ps FF (`make tile-regfile`) | - | - |
 | Mutants caught | 85% of 30, 70% of 20 control | 100%, 100% | 100%, 85% (98 and 101 proved equivalent, 104 caught by `make top-bank-checks`) | 100%, 85% (the same survivors; `make eco1-bank-checks` passes) |
 | Coverage, lines and branches | 90% | 100%, 100% | 99.8%, 99.7% | 99.8%, 99.7% |
-| ECO size | the changed cone | - | - | 4 cells added, 0 removed, 2 Vt swaps, 0 moved; 22,305 nets routed again against a goal of 24 (open) |
+| ECO size | the changed cone | - | - | 4 cells added, 0 removed, 3 Vt swaps, 0 moved; 24 nets with new wires against a goal of 28 (the cone), every other wire that of 1.0 |
 
 ## Status
 
@@ -156,19 +156,27 @@ Closed at this commit:
   router stops there on DRT-1231. On the release run it took hold at FF
   from -21.8 ps to +0.4 ps in one round (63.7 minutes, 21.2 GiB, 0 router
   violations), as on `torino_acq_15`.
-- ECO 1 (release 1.1), in run `torino_acq_eco1_01` on release 1.0's
-  databases: the top bench run `withdrawn_reads` fails on the 1.0 bridge
-  (three `BENCH FAIL` lines, read 3 answered with read 1's word) and passes
-  on the patched RTL with the nine runs of 1.0; the ECO configuration plants
-  the 1.0 bridge as a fault, which that run catches. The ECO's layout keeps
-  ports, pins, outline, clock tree and placement (`frozen` 6 of 6), the
-  netlist is proved equal to the synthesis of the patched RTL and to that
-  RTL, and every figure of the 1.0 top's sign-off holds on it (table
-  above). `make eco1-scan`, `make eco1-slvt`, `make eco1-clock-match`, `make
-  eco1-flat-timing`, `make eco1-four-state` and `make eco1-bank-checks`
-  pass on it. `make handoff-eco1` wrote the 1.1 hand-off, whose LEF and
-  Liberty views and manifest are committed in `views/1.1` with a
-  `[[rebuilt]]` table in the ECO configuration (the LEF equals 1.0's).
+- ECO 1 (release 1.1), in run `torino_acq_eco1_02` on release 1.0's
+  databases: `signoff/torino_acq_eco1.toml` gives SIGNOFF PASS (32 passed).
+  The top bench run `withdrawn_reads` fails on the 1.0 bridge (three `BENCH
+  FAIL` lines, read 3 answered with read 1's word) and passes on the patched
+  RTL with the nine runs of 1.0; the ECO configuration plants the 1.0
+  bridge as a fault, which that run catches. The ECO's layout keeps ports,
+  pins, outline, clock tree and placement (`frozen` 6 of 6); it adds 4
+  cells, removes none, and gives 24 nets new wires against the bound of 28
+  that the route stage draws from the changed cone before it routes (the
+  nets whose terms change, those of the cells beside the gates, and those
+  whose 1.0 wires cross a gate on M1 or M2). Every other wire is that of
+  1.0: the clock nets' non-default rules are off during the route, which
+  takes away the 771 markers that the router raised on the unchanged 1.0
+  wiring, and their 1.0 wires are put back after it. The netlist is proved
+  equal to the synthesis of the patched RTL and to that RTL, and every
+  figure of the 1.0 top's sign-off holds on it (table above). `make eco1-scan`, `make eco1-slvt`, `make
+  eco1-clock-match`, `make eco1-flat-timing`, `make eco1-four-state` and
+  `make eco1-bank-checks` pass on it. `make handoff-eco1` wrote the 1.1
+  hand-off, whose LEF and Liberty views and manifest are committed in
+  `views/1.1` with a `[[rebuilt]]` table in the ECO configuration (the LEF
+  equals 1.0's, and every Liberty table lies within 0.2 ps of 1.0's).
 - The documents describe 1.1: the specification (section "Resets") derives
   the bound on a withdrawn read, 8 core cycles against the 12 of the
   shortest gap between requests, and states the START_ERR boundary and the
@@ -177,19 +185,15 @@ Closed at this commit:
 
 Open (ECO 1 and release 1.1):
 
-- `signoff/torino_acq_eco1.toml` gives SIGNOFF OPEN, not PASS: its goal
-  `nets_rerouted` (24, the changed cone and the cells beside it) reads
-  22,305. With the 1.0 wires kept, the detailed router found 800 spacing
-  violations over the whole die and mended 13 in a fifth of it, so every
-  net is routed again in detail from its 1.0 guide, as in the 1.0 ECO
-  (pending row in `signoff/pending`). The same router flags 771 of them on
-  the unchanged 1.0 database, which sign-off's routing check accepts; the
-  cause is not found.
-- The whole `make signoff` of a clean checkout, which now builds both 1.0
+- The whole `make signoff` of a clean checkout, which builds both 1.0
   levels, then the ECO, and signs off all three with the project scripts on
-  the ECO, has not run; run `torino_acq_eco1_01` reused release 1.0's
-  databases and had the four gate instances renamed by hand in its route
-  stage's database (record). Release 1.1 is cut from that whole run.
+  the ECO, has not run with the kept-wire route; run `torino_acq_eco1_02`
+  reused release 1.0's databases. Release 1.1 is cut from that whole run,
+  which is expected to take about 5 h (3 h 37 min to the 1.0 top's
+  sign-off on run `torino_acq_16`, then the ECO stages, hand-off, sign-off
+  and scripts of `torino_acq_eco1_02`). A whole run of commit dc421d2 (the
+  route of every net) was stopped 40 minutes in, once the kept-wire route
+  had converged.
 - The ten top bench runs take about 39 s of CPU together, against the 40 s
   that sign-off advises; on a loaded machine its bench check reported 41 s.
 - CI runs the ECO configuration's lock, design and bench checks and the
@@ -237,7 +241,7 @@ For release 1.1, `make handoff-eco1` writes the same files from the ECO's
 final database into `build/handoff_eco1` (`ECO1_HANDOFF_RUN` and
 `ECO1_HANDOFF_TILE` name the runs), and `make signoff` writes it before the
 ECO's sign-off. `views/1.1` holds its LEF, Liberty views and manifest from
-run `torino_acq_eco1_01`.
+run `torino_acq_eco1_02`.
 
 ## Layout of the repository
 
