@@ -188,10 +188,13 @@ Open (ECO 1 and release 1.1):
 - The whole `make signoff` of a clean checkout, which builds both 1.0
   levels, then the ECO, and signs off all three with the project scripts on
   the ECO, has not run with the kept-wire route; run `torino_acq_eco1_02`
-  reused release 1.0's databases. Release 1.1 is cut from that whole run,
-  which is expected to take about 5 h (3 h 37 min to the 1.0 top's
-  sign-off on run `torino_acq_16`, then the ECO stages, hand-off, sign-off
-  and scripts of `torino_acq_eco1_02`). A whole run of commit dc421d2 (the
+  reused release 1.0's databases. Release 1.1 is cut from that whole run.
+  From the stage times of runs `torino_acq_16` and `torino_acq_eco1_02` it
+  should take about 4 h 40 min: 3 h 9 min to the 1.0 top's final database,
+  then the ECO's route (28 min) beside the 1.0 top's hand-off and scan, the
+  1.0 top's sign-off (26 min) beside the ECO's later stages, the ECO's
+  sign-off (27 min) and its flat timing. This order of `make signoff` was
+  tried only with stand-in commands. A whole run of commit dc421d2 (the
   route of every net) was stopped 40 minutes in, once the kept-wire route
   had converged.
 - The ten top bench runs take about 39 s of CPU together, against the 40 s
@@ -276,7 +279,7 @@ and does not contain.
 | `make ci` | the test command: lock, model tests, design, bench, coverage and mutants at both levels, the four-state run, the bank checks and mutant proofs, lock, design and bench of the ECO 1 configuration and the four-state run on its patched RTL, both levels through global placement with their checks, early sign-off of both levels |
 | `make tile` | tile from RTL to GDS and abstract views, with the ECO and Vt-swap stages |
 | `make top` | top from RTL to GDS, using the tile's views |
-| `make signoff` | both levels side by side from a clean checkout to GDS (`scripts/signoff_all.sh`), each level's `signoff` run when its build ends (the top's after its hand-off into `build/handoff`), and the project's scripts, then ECO 1 on the 1.0 top with its hand-off, its `signoff` run and the project's scripts on it; stage times in `build/signoff_logs/times.csv` and each build's `stamps/times.csv` |
+| `make signoff` | both levels side by side from a clean checkout to GDS (`scripts/signoff_all.sh`), each level's `signoff` run when its build ends (the top's after its hand-off into `build/handoff`), and the project's scripts, and ECO 1 on the 1.0 top from the moment its final database is written, with its hand-off, its `signoff` run and the project's scripts on it; the steps of 20 GiB and more (the two routes and the two top sign-offs) run one after the other; stage times in `build/signoff_logs/times.csv` and each build's `stamps/times.csv` |
 | `make handoff` | the hand-off views of one run of each level, with their manifest |
 | `make eco1` | ECO 1 on the 1.0 top's final database: the patched copy of the RTL and bench in `build/eco1/src`, its synthesis, the gates, their route, the fill, the hold swaps and the final GDS in `build/flow_eco1` (`make top` builds it too) |
 | `make handoff-eco1` | the hand-off of release 1.1 from the ECO's final database into `build/handoff_eco1` |
