@@ -190,7 +190,7 @@ Open (ECO 1 and release 1.1):
   the ECO, has not run with the kept-wire route; run `torino_acq_eco1_02`
   reused release 1.0's databases. Release 1.1 is cut from that whole run.
   From the stage times of runs `torino_acq_16` and `torino_acq_eco1_02` it
-  should take about 4 h 40 min: 3 h 9 min to the 1.0 top's final database,
+  should take about 4 h 40 min: 3 h 11 min to the 1.0 top's final database,
   then the ECO's route (28 min) beside the 1.0 top's hand-off and scan, the
   1.0 top's sign-off (26 min) beside the ECO's later stages, the ECO's
   sign-off (27 min) and its flat timing. This order of `make signoff` was
