@@ -135,7 +135,11 @@ shorts, 0 violations), DRC, LVS, IR 0.80%, slack in both modes at SS, TT and
 FF, ``frozen`` 6 of 6 (cells added 4, removed 0, resized 3, moved 0),
 ``goals`` 4 of 4 (``nets_rerouted`` 24 of at most 28), ``faults`` 1 of 1
 (the 1.0 bridge caught by ``bench:run/test=withdrawn_reads``) and
-``rebuilt`` 4 of 4 on the hand-off below.
+``rebuilt`` 4 of 4 on the hand-off below. ``signoff run
+signoff/torino_acq_eco1.toml --release`` on the same databases, with its own
+``--out``, then gave SIGNOFF PASS with 33 passed (``record`` 15 of 15 against
+the figures just written) and antenna not applicable. Release 1.1 is not cut
+from it: it comes from the whole ``make signoff`` below.
 
 On the ECO's database and the patched RTL: ``make eco1-scan`` (48 chains,
 45,277 flops, longest 991, every chain shifts), ``make eco1-slvt`` (14.1% of
@@ -178,7 +182,6 @@ Not done in this run
   stopped about 40 minutes in, during the top's global route: the kept-wire
   route had converged by then, and that run could not have ended in time to
   be recorded in the same session.
-- ``signoff run --release`` on this run's databases: running when this record was written.
 - The route is judged by sign-off's routing, DRC and LVS checks and by the
   router's own count. The 771 markers that the router gives with the
   non-default rules on were not compared one by one with sign-off's

@@ -157,7 +157,8 @@ Closed at this commit:
   from -21.8 ps to +0.4 ps in one round (63.7 minutes, 21.2 GiB, 0 router
   violations), as on `torino_acq_15`.
 - ECO 1 (release 1.1), in run `torino_acq_eco1_02` on release 1.0's
-  databases: `signoff/torino_acq_eco1.toml` gives SIGNOFF PASS (32 passed).
+  databases: `signoff/torino_acq_eco1.toml` gives SIGNOFF PASS (32 passed),
+  and so does its `--release` run on the same databases (33 passed).
   The top bench run `withdrawn_reads` fails on the 1.0 bridge (three `BENCH
   FAIL` lines, read 3 answered with read 1's word) and passes on the patched
   RTL with the nine runs of 1.0; the ECO configuration plants the 1.0
