@@ -29,8 +29,8 @@ script on the 1.0 final database that adds four gates in the sites of five
 fill cells, routes the 28 nets of the changed cone among the kept 1.0 wires
 of all others, and mends hold by Vt swaps. On release 1.0's databases (run
 `torino_acq_eco1_02`, record in `runs/torino_acq_eco1/`) the ECO's sign-off
-configuration `signoff/torino_acq_eco1.toml` gives SIGNOFF PASS (32 checks passed), with 24
-nets routed again against the cone's bound of 28. The new bench run
+configuration `signoff/torino_acq_eco1.toml` gives SIGNOFF PASS (32 checks
+passed), with 24 nets routed again against the cone's bound of 28. The new bench run
 `withdrawn_reads` fails on the 1.0 bridge and passes on 1.1's. The whole
 `make signoff` of a clean checkout with the ECO in it has not run yet, so
 release 1.1 is not cut.
@@ -172,9 +172,10 @@ Closed at this commit:
   takes away the 771 markers that the router raised on the unchanged 1.0
   wiring, and their 1.0 wires are put back after it. The netlist is proved
   equal to the synthesis of the patched RTL and to that RTL, and every
-  figure of the 1.0 top's sign-off holds on it (table above). `make eco1-scan`, `make eco1-slvt`, `make
-  eco1-clock-match`, `make eco1-flat-timing`, `make eco1-four-state` and
-  `make eco1-bank-checks` pass on it. `make handoff-eco1` wrote the 1.1
+  figure of the 1.0 top's sign-off holds on it (table above). `make
+  eco1-scan`, `make eco1-slvt`, `make eco1-clock-match`, `make
+  eco1-flat-timing`, `make eco1-four-state` and `make eco1-bank-checks`
+  pass on it. `make handoff-eco1` wrote the 1.1
   hand-off, whose LEF and Liberty views and manifest are committed in
   `views/1.1` with a `[[rebuilt]]` table in the ECO configuration (the LEF
   equals 1.0's, and every Liberty table lies within 0.2 ps of 1.0's).
@@ -198,6 +199,9 @@ Open (ECO 1 and release 1.1):
   tried only with stand-in commands. A whole run of commit dc421d2 (the
   route of every net) was stopped 40 minutes in, once the kept-wire route
   had converged.
+- The ECO's layout stages of run `torino_acq_eco1_02` ran as the same ORFS
+  commands that `make eco1` gives, by hand, on release 1.0's databases;
+  `make eco1` itself has not run them with the kept-wire route.
 - The ten top bench runs take about 39 s of CPU together, against the 40 s
   that sign-off advises; on a loaded machine its bench check reported 41 s.
 - CI runs the ECO configuration's lock, design and bench checks and the
