@@ -232,9 +232,12 @@ Release 1.1 is ECO 1 on the layout of release 1.0, which changes the
 accumulator read window's behaviour after AXI resets (specification, section
 "Resets"). Its hand-off is written by ``make handoff-eco1`` into
 ``build/handoff_eco1`` from the ECO's final database, with the same files.
-Run torino_acq_eco1_02 is the ECO on the databases of release 1.0; release
-1.1 is cut only from a whole ``make signoff`` of a clean checkout, which has
-not run yet. From run torino_acq_eco1_02:
+Release 1.1 is the hand-off of run torino_acq_eco1_03 (the ECO in the whole
+``make signoff`` of a clean checkout, on the 1.0 top of run torino_acq_17)
+and of the tile of run acq_tile_21, written by ``make handoff-eco1
+ECO1_HANDOFF_RUN=torino_acq_eco1_03 ECO1_HANDOFF_TILE=acq_tile_21``. Its
+LEF, Liberty views and netlists are byte for byte those of the earlier run
+torino_acq_eco1_02 on release 1.0's own databases. Against release 1.0:
 
 - The ports, pins, outline, clock tree and placement of 1.0 are unchanged,
   and the top's LEF is byte for byte that of 1.0. Four gates take the sites

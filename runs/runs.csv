@@ -106,3 +106,10 @@ torino_acq_eco1_01,top,signoff,15.4,,3.6,,0,7312,,"SIGNOFF OPEN (31 passed; goal
 torino_acq_eco1_02,top,eco1_route,,,,0,0,,,"ECO 1 on torino_acq_16's final database, 1.0 wires kept: 28 nets routed again (cone 10, cells beside 14, 4 crossing a gate on M1/M2); clock nets' non-default rules off for the route and their 1.0 wires put back; 73 router violations after pass 1, 0 after pass 2; 28.4 min, 20.2 GiB"
 torino_acq_eco1_02,top,eco1_hold,21.1,0.0,3.7,,,,,"extraction after the route: setup +21.1, hold +0.4 ps (the 1.0 figures); 3 sequencer registers LVT to RVT"
 torino_acq_eco1_02,top,signoff,21.1,,3.7,,0,7312,,"SIGNOFF PASS (32 passed; nets_rerouted 24 of at most 28); record written; scan, SLVT, clock match, four-state, bank checks pass; hand-off 1.1 (LEF equal to 1.0's, Liberty within 0.2 ps of 1.0's)"
+acq_tile_21,tile,signoff,7.9,,3.6,0,0,4052,,"SIGNOFF PASS (28 passed, record 14 of 14); release run of 1.1: make signoff of commit 7635388 from a clean clone; views byte-identical to the committed ones; 45.0 min to abstract"
+torino_acq_17,top,route,,,,,0,,,"release run of 1.1: make signoff of commit 7635388 from a clean clone; 3_place.odb byte-identical to run 16's, each stage's log equal to run 16's but times; 56.6 min, 18.5 GiB, 0 violations"
+torino_acq_17,top,eco,21.1,,0.4,,0,,11,"as run 16: 15,757 to 0 violations in 7 passes; one round; 65.4 min, 21.4 GiB"
+torino_acq_17,top,signoff,21.1,,0.4,,0,7312,,"SIGNOFF PASS (30 passed, rebuilt 4 of 4 on the run's own hand-off, record 15 of 15); final netlist byte-identical to run 16's; scan, SLVT, clock match, flat timing pass"
+torino_acq_eco1_03,top,eco1_route,,,,0,0,,,"ECO 1 on torino_acq_17's final database inside make signoff: the same 28 nets as run eco1_02; 73 router violations after pass 1, 0 after pass 2; 29.0 min, 20.2 GiB"
+torino_acq_eco1_03,top,eco1_hold,21.1,0.0,3.7,,,,,"the same 3 sequencer registers LVT to RVT; final DEF and netlist byte-identical to run eco1_02's"
+torino_acq_eco1_03,top,signoff,21.1,,3.7,,0,7312,,"SIGNOFF PASS (32 passed; nets_rerouted 24 of at most 28; record 15 of 15); --release 33 passed; every project script passes; release 1.1"

@@ -20,20 +20,26 @@ configuration, and a hand-off step in `make signoff`; no other file that
 the flow reads differs from commit f31049e. Release 1.0 is commit e9e4508,
 tagged `v1.0`; CI passed on it.
 
-**Release 1.1 (ECO 1), not yet cut.** Release 1.0 answers a window
-read with another read's word, and OKAY, when two AXI resets withdraw reads
-while the first waits for an aborted search to drain (design review row A11).
-ECO 1 fixes the core bridge on the 1.0 layout: the RTL and bench changes are
-patches in `eco/` that `make` applies to a copy, and the layout change is a
-script on the 1.0 final database that adds four gates in the sites of five
-fill cells, routes the 28 nets of the changed cone among the kept 1.0 wires
-of all others, and mends hold by Vt swaps. On release 1.0's databases (run
-`torino_acq_eco1_02`, record in `runs/torino_acq_eco1/`) the ECO's sign-off
-configuration `signoff/torino_acq_eco1.toml` gives SIGNOFF PASS (32 checks
-passed), with 24 nets routed again against the cone's bound of 28. The new bench run
-`withdrawn_reads` fails on the 1.0 bridge and passes on 1.1's. The whole
-`make signoff` of a clean checkout with the ECO in it has not run yet, so
-release 1.1 is not cut.
+**Release 1.1 (ECO 1).** Release 1.0 answers a window read with another
+read's word, and OKAY, when two AXI resets withdraw reads while the first
+waits for an aborted search to drain (design review row A11). ECO 1 fixes
+the core bridge on the 1.0 layout: the RTL and bench changes are patches in
+`eco/` that `make` applies to a copy, and the layout change is a script on
+the 1.0 final database that adds four gates in the sites of five fill
+cells, routes the 28 nets of the changed cone among the kept 1.0 wires of
+all others, and mends hold by Vt swaps. The whole `make signoff` of commit
+7635388 from a fresh clone, with an empty build folder (runs `acq_tile_21`,
+`torino_acq_17` and `torino_acq_eco1_03`, record in
+`runs/torino_acq_eco1/torino_acq_eco1_03.rst`), built both 1.0 levels and
+then the ECO in 4 h 34 min, and gave SIGNOFF PASS on the tile (28 passed),
+on the 1.0 top (30 passed) and on the ECO's configuration
+`signoff/torino_acq_eco1.toml` (32 passed, 24 nets routed again against the
+cone's bound of 28); every project script passed on the ECO's database.
+`signoff run --release` on the ECO configuration passes on that run's
+databases. The new bench run `withdrawn_reads` fails on the 1.0 bridge and
+passes on 1.1's. The hand-off of release 1.1 comes from that run. Release
+1.1 is the commit that adds that run's records and the 1.1 manifest, tagged
+`v1.1`; no file that the flow reads differs from commit 7635388.
 
 ![Routed torino_acq, run torino_acq_16](runs/torino_acq/torino_acq_16_final.png)
 
@@ -52,11 +58,15 @@ f31049e from a fresh clone (record in `runs/torino_acq/torino_acq_16.rst`),
 whose every sign-off figure equals that of run `torino_acq_15` (commit
 c133083). The records give the figures in `runs/signoff.csv`.
 
-The release 1.1 column comes from run `torino_acq_eco1_02`, ECO 1 on the
-databases of run `torino_acq_16` (ECO scripts of commit 5cd3b67; record in
-`runs/torino_acq_eco1/torino_acq_eco1_02.rst`).
+The release 1.1 column comes from run `torino_acq_eco1_03`, the release run
+of 1.1: ECO 1 in the whole `make signoff` of commit 7635388 from a fresh
+clone, on that run's 1.0 top `torino_acq_17` (record in
+`runs/torino_acq_eco1/torino_acq_eco1_03.rst`). Its final database is byte
+for byte that of run `torino_acq_eco1_02` (the same ECO scripts on the
+databases of `torino_acq_16`), and `torino_acq_17` and `acq_tile_21` repeat
+the figures of `torino_acq_16` and `acq_tile_15`.
 
-| Target | Requirement | Tile (`acq_tile_15`, signoff) | Top 1.0 (`torino_acq_16`, signoff) | Top 1.1 (`torino_acq_eco1_02`, signoff) |
+| Target | Requirement | Tile (`acq_tile_15`, signoff) | Top 1.0 (`torino_acq_16`, signoff) | Top 1.1 (`torino_acq_eco1_03`, signoff) |
 |---|---|---|---|---|
 | Core clock at SS, setup | 889 ps, WNS >= 0 | +7.9 ps | +21.1 ps (flat timing across both levels: +21.1 ps, `make top-flat-timing`) | +21.1 ps (flat: +21.1 ps, `make eco1-flat-timing`) |
 | Hold | >= 0 | +3.6 ps (FF) | +0.4 ps (FF), +12.2 ps (TT), +10.1 ps (SS); flat: +0.4 ps func, +4.4 ps shift (FF) | +3.7 ps (FF), +12.2 ps (TT), +9.5 ps (SS); flat: +3.7 ps func, +4.2 ps shift (FF) |
@@ -156,9 +166,34 @@ Closed at this commit:
   router stops there on DRT-1231. On the release run it took hold at FF
   from -21.8 ps to +0.4 ps in one round (63.7 minutes, 21.2 GiB, 0 router
   violations), as on `torino_acq_15`.
-- ECO 1 (release 1.1), in run `torino_acq_eco1_02` on release 1.0's
-  databases: `signoff/torino_acq_eco1.toml` gives SIGNOFF PASS (32 passed),
-  and so does its `--release` run on the same databases (33 passed).
+- Release run of 1.1 (`acq_tile_21`, `torino_acq_17`,
+  `torino_acq_eco1_03`): the whole `make signoff` of commit 7635388 from a
+  fresh clone, build/ linked to an empty folder, 8 threads a level, 4 h 34
+  min. It built both 1.0 levels from RTL, started the ECO when the 1.0
+  top's final database was written, and wrote both hand-offs inside the
+  run. Tile: SIGNOFF PASS (28 passed), views byte for byte the committed
+  ones. 1.0 top: SIGNOFF PASS (30 passed; `rebuilt` 4 of 4 on the hand-off
+  that the run wrote, `record` 15 of 15), final netlist byte for byte that
+  of `torino_acq_16`. ECO: SIGNOFF PASS (32 passed; `frozen` 6 of 6, `goals`
+  4 of 4, `faults` 1 of 1, `rebuilt` 4 of 4, `record` 15 of 15), final DEF
+  byte for byte that of `torino_acq_eco1_02`. `make eco1-scan`, `make
+  eco1-slvt`, `make eco1-clock-match`, `make eco1-flat-timing`, `make
+  eco1-four-state` and `make eco1-bank-checks` passed on it, and so did
+  every script of the tile and the 1.0 top. It is the first whole `make
+  signoff` recorded in `runs/` that ran the hand-off step of the 1.0 top
+  (added with the release commit of 1.0); that hand-off's LEF and Liberty
+  views equal the committed 1.0 views. Each step's time, largest
+  process and machine memory are in the record; `make signoff`'s own steps
+  held the machine at 30.4 GiB or less.
+- Release bar of 1.1: `signoff run signoff/torino_acq_eco1.toml --release`
+  on the release run's databases gives SIGNOFF PASS (33 passed, `lock` 2 of
+  2 and `record` 15 of 15 among them). `make handoff-eco1
+  ECO1_HANDOFF_RUN=torino_acq_eco1_03 ECO1_HANDOFF_TILE=acq_tile_21` in the
+  release run's clone wrote the 25 files of the 1.1 hand-off; its LEF and
+  Liberty views are byte for byte those in `views/1.1`, and its manifest is
+  committed there.
+- ECO 1 (release 1.1): first run as `torino_acq_eco1_02` on release 1.0's
+  databases, then in the release run above with the same result.
   The top bench run `withdrawn_reads` fails on the 1.0 bridge (three `BENCH
   FAIL` lines, read 3 answered with read 1's word) and passes on the patched
   RTL with the nine runs of 1.0; the ECO configuration plants the 1.0
@@ -185,30 +220,22 @@ Closed at this commit:
   code-sum range at 80 taps; the interface rows W6, W9 and X2 and the design
   review rows A11 to A13 say where 1.0 differs.
 
-Open (ECO 1 and release 1.1):
+Open (release 1.1, listed, not failing):
 
-- The whole `make signoff` of a clean checkout, which builds both 1.0
-  levels, then the ECO, and signs off all three with the project scripts on
-  the ECO, has not run with the kept-wire route; run `torino_acq_eco1_02`
-  reused release 1.0's databases. Release 1.1 is cut from that whole run.
-  From the stage times of runs `torino_acq_16` and `torino_acq_eco1_02` it
-  should take about 4 h 40 min: 3 h 11 min to the 1.0 top's final database,
-  then the ECO's route (28 min) beside the 1.0 top's hand-off and scan, the
-  1.0 top's sign-off (26 min) beside the ECO's later stages, the ECO's
-  sign-off (27 min) and its flat timing. This order of `make signoff` was
-  tried only with stand-in commands. A whole run of commit dc421d2 (the
-  route of every net) was stopped 40 minutes in, once the kept-wire route
-  had converged.
-- The ECO's layout stages of run `torino_acq_eco1_02` ran as the same ORFS
-  commands that `make eco1` gives, by hand, on release 1.0's databases;
-  `make eco1` itself has not run them with the kept-wire route.
 - The ten top bench runs take about 39 s of CPU together, against the 40 s
-  that sign-off advises; on a loaded machine its bench check reported 41 s.
+  that sign-off advises; on the loaded machine of the release run both top
+  sign-offs reported 47 s.
 - CI runs the ECO configuration's lock, design and bench checks and the
   four-state run on the patched RTL; its coverage and mutants run only in
   `make signoff`, since CI is already over 20 minutes.
 - Not covered by a bench run: a refused START across a core reset (the
   START_ERR boundary of design review row A12).
+- A second `signoff run` started beside the sign-off steps of `make
+  signoff` overfills the machine's 48 GiB: on the release run, a
+  `--release` run started by hand beside the ECO's sign-off was ended by the
+  OOM killer at 48.1 GiB (record of `torino_acq_eco1_03`, stage times, note
+  (a)); `make signoff`'s own steps were not touched. The release bar is run
+  after `make signoff`.
 
 Open (weaknesses of the signed-off design 1.0, listed, not failing):
 
@@ -224,10 +251,6 @@ Open (weaknesses of the signed-off design 1.0, listed, not failing):
   assumed 4, 3 and 2 mW of the locked limits, and their timing views are
   typical-only, so paths that touch them are estimates too (no boundary
   path of the top does).
-- The hand-off step of `make signoff` (before the top's sign-off) came with
-  the release commit, after the release run; it is the `make handoff`
-  target that ran by hand on that run. No whole `make signoff` recorded in
-  `runs/` has run it yet.
 
 ## Hand-off
 
@@ -248,8 +271,12 @@ they were written, so their checksums change on every rebuild. The integration n
 For release 1.1, `make handoff-eco1` writes the same files from the ECO's
 final database into `build/handoff_eco1` (`ECO1_HANDOFF_RUN` and
 `ECO1_HANDOFF_TILE` name the runs), and `make signoff` writes it before the
-ECO's sign-off. `views/1.1` holds its LEF, Liberty views and manifest from
-run `torino_acq_eco1_02`.
+ECO's sign-off. For release 1.1 it was written again with the runs' names:
+
+    make handoff-eco1 ECO1_HANDOFF_RUN=torino_acq_eco1_03 ECO1_HANDOFF_TILE=acq_tile_21
+
+`views/1.1` holds its LEF, Liberty views and manifest (run
+`torino_acq_eco1_03`, commit 7635388).
 
 ## Layout of the repository
 
@@ -264,7 +291,7 @@ run `torino_acq_eco1_02`.
 | `flow/` | ORFS configurations, Tcl hooks and Python floorplan generators |
 | `scripts/` | the project's own checks, the sign-off script, hand-off |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
-| `views/` | the committed LEF and Liberty views of both levels and the release hand-off's manifest (generated; runs `acq_tile_15` and `torino_acq_16`) |
+| `views/` | the committed LEF and Liberty views of both levels and the release hand-offs' manifests (generated; runs `acq_tile_15` and `torino_acq_16`, and `torino_acq_eco1_03` in `views/1.1`) |
 | `eco/` | ECO 1 (release 1.1): the RTL and bench patches, the layout scripts on the 1.0 final database, their make rules |
 | `runs/` | table of runs, run records and layout pictures |
 
