@@ -169,6 +169,35 @@ assumed power, so an estimate).
 ``acq_tile_21`` passed: func setup at SS +21.1 ps, func hold at FF +3.7 ps,
 shift setup at SS +2,359.8 ps, shift hold at FF +4.2 ps (6.2 minutes).
 
+Before and after
+----------------
+
+Sign-off figures of release 1.0 (run torino_acq_17, equal to
+torino_acq_16) and of release 1.1 (this run), both from this run's
+sign-off reports and project scripts:
+
+==========================================  ===================  ===================
+Figure                                      1.0 (torino_acq_17)  1.1 (this run)
+==========================================  ===================  ===================
+Setup, func, SS                             +21.1 ps             +21.1 ps
+Hold, FF / TT / SS                          +0.4 / +12.2 /       +3.7 / +12.2 /
+                                            +10.1 ps             +9.5 ps
+Flat timing, func setup SS / hold FF        +21.1 / +0.4 ps      +21.1 / +3.7 ps
+Flat timing, shift setup SS / hold FF       +2,359.7 / +4.4 ps   +2,359.8 / +4.2 ps
+Clock-pin slew, TT                          28.9 ps              28.9 ps
+Port skew, core / AXI, SS                   24.4 / 9.9 ps        24.4 / 9.9 ps
+Static IR drop, VDD                         0.80%                0.80%
+Power, workload, TT                         219.41 mW            219.41 mW
+Cell area                                   7,312.1 um2          7,312.5 um2
+Cells in the final netlist                  51,421               51,425
+Wire length                                 554,217 um           554,246 um
+Nets with new wires (``nets_rerouted``)     \-                   24 (at most 28)
+Router violations, DRC, LVS                 0, pass, pass        0, pass, pass
+Clock match at the crossings, SS / FF       -3.1 / 18.6 ps       -3.5 / 18.3 ps
+SLVT share                                  14.1%                14.1%
+Scan chains                                 48, longest 991      48, longest 991
+==========================================  ===================  ===================
+
 Release bars and hand-off
 -------------------------
 
