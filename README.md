@@ -39,7 +39,9 @@ cone's bound of 28); every project script passed on the ECO's database.
 databases. The new bench run `withdrawn_reads` fails on the 1.0 bridge and
 passes on 1.1's. The hand-off of release 1.1 comes from that run. Release
 1.1 is commit 756fce3, tagged `v1.1`, which adds that run's records and the
-1.1 manifest; no file that the flow reads differs from commit 7635388.
+1.1 manifest; no file that the flow reads differs from commit 7635388. CI
+passed on commit 2ee29d0, which adds a table to the run record after the
+tag.
 
 ![Routed torino_acq, run torino_acq_16](runs/torino_acq/torino_acq_16_final.png)
 
