@@ -125,4 +125,3 @@ include scripts/mutant_proofs.mk
 include scripts/selftest.mk
 include scripts/ci.mk
 include scripts/handoff.mk
-include eco/eco.mk

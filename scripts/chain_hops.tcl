@@ -36,10 +36,8 @@ foreach mode $modes {
         }
         hop {
           lassign $line kind chain from to slack start end
-          if {$slack eq "untimed" && $mode eq "shift" && $view eq "netlist"} {
-            dict set slacks $mode $view $chain $from $to $slack
-            dict set paths $mode $view $chain $from $to "no timed path"
-            continue
+          if {$slack eq "untimed"} {
+            fail "the $mode $chain hop from tile $from to tile $to has no timed path with the tiles as $view"
           }
           if {![string is double -strict $slack]} {
             fail "no slack in a line of $file: $line"
@@ -70,7 +68,6 @@ set format "%-6s %-8s %4s %4s %10s %10s %16s %11s %11s"
 puts [format $format Mode Chain From To Abstract Flat "Flat - abstract" "Clock from" "Clock to"]
 set worst ""
 set loss ""
-set untimed 0
 set flat_paths {}
 foreach mode $modes {
   foreach chain $chains {
@@ -97,11 +94,6 @@ foreach mode $modes {
       set clocks [list [format %.1f [dict get $latencies $mode $from]] [format %.1f [dict get $latencies $mode $to]]]
       lappend flat_paths [format "%-6s %-8s %d to %d: %s" $mode $chain $from $to \
         [dict get $paths $mode netlist $chain $from $to]]
-      if {$flat eq "untimed"} {
-        puts [format $format $mode $chain $from $to [format %.1f $abstract] untimed - {*}$clocks]
-        incr untimed
-        continue
-      }
       set difference [expr {$flat - $abstract}]
       puts [format $format $mode $chain $from $to [format %.1f $abstract] [format %.1f $flat] \
         [format %+.1f $difference] {*}$clocks]
@@ -120,14 +112,9 @@ foreach mode $modes {
 puts ""
 puts [join $flat_paths \n]
 
-# OpenSTA disables the rising arc of an ASAP7 clock gate whose SE is held at
-# 1, so in shift mode the registers behind a gate have no clock in sta.
 puts ""
 if {$worst eq ""} {
   fail "no hop is timed in the flat session"
-}
-if {$untimed} {
-  puts "CHAIN HOPS: $untimed hops untimed in the flat session in shift mode, whose clock gates pass no rising edge in sta"
 }
 puts [format "CHAIN HOPS: worst flat hold slack %.1f ps on the %s" {*}$worst]
 puts [format "CHAIN HOPS: flat minus abstract %+.1f ps at the least, on the %s" {*}$loss]

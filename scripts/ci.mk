@@ -22,9 +22,6 @@ ci-function: check-model
 	scripts/four_state_sim.sh
 	$(MAKE) --no-print-directory top-bank-checks
 	$(MAKE) --no-print-directory top-mutant-proofs
-	$(MAKE) --no-print-directory eco1-src
-	signoff run signoff/torino_acq_eco1.toml --only lock,design,bench --out $(CI_OUT)/eco1_function
-	$(MAKE) --no-print-directory eco1-four-state
 
 ci-flow:
 	$(MAKE) --no-print-directory tile-place

@@ -13,10 +13,9 @@ command -v /usr/bin/time >/dev/null || { echo "signoff: /usr/bin/time is missing
 # MEMORY
 # The machine's memory in use is sampled every 20 s, so that each step's
 # record shows what ran beside it. The tile's build and checks overlap the
-# top's placement, tree and global route only. Of the steps of about 20 GiB
-# and more, the top's route, the ECO's route, the 1.0 top's sign-off and the
-# ECO's sign-off run one after the other; the lighter steps (hand-off, scan,
-# clock match, the ECO's fill, hold and final stages) run beside them.
+# top's placement, tree and global route only. The steps of about 20 GiB, the
+# top's route, ECO and sign-off, run one after the other; the lighter steps
+# (hand-off, scan, clock match) run beside the sign-off.
 ( while :; do echo "$(date +%s),$(free -m | awk '/^Mem:/ {print $3}')"; sleep 20; done ) > $out/memory.csv &
 monitor=$!
 trap 'kill $monitor 2>/dev/null' EXIT
@@ -61,34 +60,6 @@ tile_job() {
   step four_state make --no-print-directory check-four-state || status=1
   step bank_checks make --no-print-directory top-bank-checks || status=1
   step mutant_proofs make --no-print-directory top-mutant-proofs || status=1
-  step eco1_source make --no-print-directory eco1-src || return 1
-  step eco1_four_state make --no-print-directory eco1-four-state || status=1
-  step eco1_bank_checks make --no-print-directory eco1-bank-checks || status=1
-  return $status
-}
-
-# ECO 1 starts from the 1.0 top's final database as soon as it is written.
-# Its route runs beside the 1.0 top's hand-off and scan, and the 1.0 top's
-# sign-off waits for that route; the ECO's fill, hold, final stage, scan and
-# hand-off run beside the 1.0 top's sign-off, and the ECO's sign-off waits
-# for it.
-eco1_job() {
-  local status=0
-  if step eco1_route make --no-print-directory eco1-route; then
-    touch $out/eco1_route.done
-  else
-    touch $out/eco1_route.failed
-    return 1
-  fi
-  step eco1_build make --no-print-directory eco1 || return 1
-  step eco1_scan make --no-print-directory eco1-scan || status=1
-  step eco1_slvt make --no-print-directory eco1-slvt || status=1
-  step eco1_clock_match make --no-print-directory eco1-clock-match || status=1
-  step eco1_handoff make --no-print-directory handoff-eco1 || status=1
-  wait_for top_signoff || status=1
-  step eco1_signoff signoff run signoff/torino_acq_eco1.toml || status=1
-  wait_for tile_signoff || status=1
-  step eco1_flat_timing make --no-print-directory eco1-flat-timing || status=1
   return $status
 }
 
@@ -97,8 +68,6 @@ top_job() {
   step top_build make --no-print-directory top-eco-vt || return 1
   wait_for tile_build || { echo "signoff: the tile build failed, so the top has no tile GDS"; return 1; }
   step top_final make --no-print-directory top-final || return 1
-  eco1_job > $out/eco1_job.log 2>&1 &
-  local eco1_pid=$!
   # The hand-off of this run comes before the top's sign-off, whose rebuilt
   # table compares the committed top views with the ones written here. A
   # release hand-off is written again with the runs' names.
@@ -106,12 +75,11 @@ top_job() {
   step top_scan make --no-print-directory top-scan STAGE_DB=6_final || status=1
   step top_slvt make --no-print-directory top-slvt || status=1
   step top_clock_match make --no-print-directory top-clock-match CLOCK_DB=6_final || status=1
-  wait_for eco1_route || status=1
   step top_signoff signoff run signoff/torino_acq.toml || status=1
   touch $out/top_signoff.done
   wait_for tile_signoff || status=1
   step top_flat_timing make --no-print-directory top-flat-timing || status=1
-  wait $eco1_pid || status=1
+  step top_chain_hops make --no-print-directory top-chain-hops || status=1
   return $status
 }
 
@@ -121,7 +89,7 @@ top_job > $out/top_job.log 2>&1
 top_status=$?
 wait $tile_pid
 tile_status=$?
-cat $out/tile_job.log $out/top_job.log $out/eco1_job.log
+cat $out/tile_job.log $out/top_job.log
 echo "signoff: tile exit $tile_status, top exit $top_status; stage times in $out/times.csv"
 echo "signoff: columns step, start, seconds, exit code, largest process MiB, machine memory in use MiB"
 [ $tile_status -eq 0 ] && [ $top_status -eq 0 ]

@@ -63,3 +63,12 @@ built = "build/handoff/torino_acq.lef"
 [[rebuilt]]
 committed = "views/torino_acq_*.lib"
 built = "build/handoff/torino_acq_*.lib"
+
+# The bench runs against the earlier RTL they were written for
+[[fault]]
+patch = "tests/cases/faults/bridge_1_0.patch"
+fails = "bench:run/test=withdrawn_reads"
+
+[[fault]]
+patch = "tests/cases/faults/sequencer_1_1.patch"
+fails = "bench:run/test=abort_sums"
