@@ -76,17 +76,24 @@ In normal operation the ports behave as follows.
 
 - ``cap_ready`` is 1 while no search is running and the snapshot buffer is
   not full. It is already 0 in the core cycle in which a search begins. A
-  search reads the buffer only once it is full.
+  search reads the buffer only once it is full. While the buffer holds 4,095
+  beats, a cycle in which ``cap_ready`` is 1 and no beat is taken is followed
+  by one in which it is 0.
 - ``ks_ready`` is 1 while a slot is free for the next packet and the
   holding word of the feeder is empty. A packet is C / 32 beats (192 at 80
   taps), with ``ks_first`` on its first beat and ``ks_last`` on its last.
+  While only one slot is left for the packet being received or the next one,
+  ``ks_ready`` is 0 in each cycle that follows a cycle in which it was 1, so
+  that packet is taken at half rate.
 - A search sends exactly 16 result beats, ``res_tlast`` on the sixteenth.
 
 AXI4-Lite slave
 ~~~~~~~~~~~~~~~
 
 The slave handles one transaction at a time and answers every request in
-order. It takes the address and the data of a write in one handshake, so
+order. An idle slave holds ``s_axil_arready`` at 1, so a read address is
+taken at the first edge at which ``s_axil_arvalid`` is 1. The slave takes the
+address and the data of a write in one handshake, so
 ``s_axil_awready`` and ``s_axil_wready`` are always equal and rise only once
 both ``s_axil_awvalid`` and ``s_axil_wvalid`` have been seen.
 
@@ -107,8 +114,8 @@ Registers
 ---------
 
 Addresses are byte addresses. Registers are 32 bits wide and are accessed as
-whole words. An address with bits 1:0 not 0 returns SLVERR, and so does an
-address outside this map, for reads and writes alike. Writes honour
+whole words. An address with bits 1:0 not 0 returns SLVERR, with data 0 for
+a read, and so does an address outside this map. Writes honour
 ``s_axil_wstrb`` by byte lane. Reserved bits read 0 and ignore writes. A
 write to a read-only register or bit is ignored and answered OKAY, and a read
 of a write-only register returns 0 with OKAY.
@@ -162,7 +169,7 @@ STATUS and IRQ_EN
 =====  ===============  ======  ==============================================
 Bit    Name             Access  Meaning
 =====  ===============  ======  ==============================================
-0      ``ARMED``        R       a search is armed
+0      ``ARMED``        R       a search is armed and has not begun
 1      ``RUNNING``      R       a search is running
 2      ``DONE``         W1C     a search's last result beat was accepted
 3      ``SNAP_FULL``    R       the snapshot buffer is full
@@ -171,7 +178,8 @@ Bit    Name             Access  Meaning
 6      ``KS_ERR``       W1C     a keystream packet closed bad, or a beat
                                 outside a packet was dropped
 7      ``SEARCH_ERR``   W1C     a search ended on a bad packet, no results
-10:8   ``KS_SLOTS``     R       slots that hold a complete packet waiting
+10:8   ``KS_SLOTS``     R       slots that hold a complete packet waiting,
+                                bad packets included
 11     ``STROBE_ERR``   W1C     an ABORT, KS_CLEAR or ARM was refused because
                                 the core was in reset
 =====  ===============  ======  ==============================================
@@ -185,9 +193,11 @@ written with ``s_axil_wstrb[0]`` and bits 11:8 with ``s_axil_wstrb[1]``, in
 
 The read-only bits of ``STATUS`` other than ``CORE_RST``, and
 ``SNAP_LEVEL``, show the core state as it stood after the core edge at which
-the read address was taken. ``CORE_RST`` is one
-core edge more recent, and the slave sees the core in reset at every AXI edge
-from E0 + 1 to R of a core reset (see `Resets`_).
+the read address was taken. The sticky flags read as they stand after the
+AXI edge at which the read address was taken. ``CORE_RST`` reads 1 for an
+address taken at a core edge from E0 - 1 to R - 2, and the slave sees the
+core in reset at every AXI edge from E0 + 1 to R of a core reset (see
+`Resets`_).
 
 A core event is held for two core cycles, so exactly one AXI edge sets its
 flag. For the events that follow a port transfer, that edge is as follows.
@@ -420,8 +430,9 @@ X2   strobe issued at an AXI edge up to E0 of a core   cleared by the reset, and
                                                        when E0 falls 4 or more core edges after the
                                                        AXI edge of the strobe, and no flag is set when
                                                        E0 falls 0 to 3 core edges after it
-X3   strobe whose action edge lies from E0 + 1 to R    refused and answered OKAY, START sets
-     of a core reset                                   ``START_ERR``, the others ``STROBE_ERR``
+X3   strobe whose action edge lies from E0 + 1 to R    refused and answered OKAY, and sets its flag at
+     of a core reset                                   the write's action edge, ``START_ERR`` for
+                                                       START and ``STROBE_ERR`` for the others
 X4   core reset while a search is armed or running     the search ends with no results and no flag
 X5   core reset during a keystream packet              the packet is lost, even if its only accepted
                                                        beat was taken at E0, and the feeder drops beats

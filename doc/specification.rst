@@ -477,7 +477,11 @@ A late keystream or snapshot therefore delays the search and loses nothing.
 A search consumes its slot when it begins, even if it is aborted later.
 START is refused and ``STATUS.START_ERR`` is set when a search is already
 armed or running, when ``SNAP_BASE`` is above 512 - N / 32, or when the
-slave sees the core in reset (see `Resets`_).
+slave sees the core in reset (see `Resets`_). The core refuses a START for
+an out-of-range ``SNAP_BASE`` or for a search armed or running, and raises
+its ``START_ERR`` event 3 core edges after the AXI edge that issued the
+strobe. The flag is then set at the second AXI edge after the write's action
+edge, which the interface defines in its section "AXI4-Lite slave".
 
 A search whose slot holds a packet of the wrong length consumes the slot,
 ends at once with no results and sets ``STATUS.SEARCH_ERR``.
@@ -499,9 +503,11 @@ Capture port
 ~~~~~~~~~~~~
 
 The capture port is ready while no search is running and the buffer is not
-full, including while a search is armed. ``cap_ready`` is already 0 in the
-core cycle in which a search begins and stays 0 until the search ends, so no
-beat is taken while a search reads the buffer.
+full, including while a search is armed, except in single cycles while the
+last beat of a fill is awaited (see the interface, section "Streams").
+``cap_ready`` is already 0 in the core cycle in which a search begins and
+stays 0 until the search ends, so no beat is taken while a search reads the
+buffer.
 
 ``SNAP_CTRL.ARM`` empties the buffer and restarts the fill at word 0. It
 acts in the core cycle in which it reaches the core, whatever the state of
@@ -669,19 +675,19 @@ reset:
   read that is still waiting for its word ends with SLVERR. A window read is
   judged at the edge at which its address is taken, so a read whose address
   is taken at R returns SLVERR although the core is free one AXI cycle later;
-- every strobe (START, ABORT, KS_CLEAR and ARM) is refused. A refused START
-  sets ``STATUS.START_ERR`` and a refused ABORT, KS_CLEAR or ARM sets
+- every strobe (START, ABORT, KS_CLEAR and ARM) is refused and sets its
+  flag at the write's action edge. A refused START sets
+  ``STATUS.START_ERR`` and a refused ABORT, KS_CLEAR or ARM sets
   ``STATUS.STROBE_ERR``. The write itself is answered OKAY;
 - ``STATUS.CORE_RST`` reads 1.
 
 A strobe that the slave issues at an AXI edge up to E0 reaches the core, and
 the reset clears its effect with the rest of the core state, so no search is
 armed after the reset. Only the flag of a START that the core refuses can
-remain. The core raises that event 3 core edges after the AXI edge that
-issued the strobe, and the slave samples it at the next AXI edge.
-``STATUS.START_ERR`` is therefore set when E0 falls 4 or more core edges
-after the AXI edge of the strobe, and it is not set when E0 falls 0 to 3
-core edges after it.
+remain, when the core has raised its event before E0 (see
+`Starting a search`_). ``STATUS.START_ERR`` is therefore set when E0 falls
+4 or more core edges after the AXI edge of the strobe, and it is not set
+when E0 falls 0 to 3 core edges after it.
 
 Each window read carries a tag bit, which the slave inverts for every new
 window read and the core returns with the word. The slave takes only a word
