@@ -40,7 +40,8 @@ flat_setup = \
 	mkdir -p $(FLAT_DIR); \
 	export PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 ACQ_FLAT_DIR=$(FLAT_DIR) \
 	  SLOW_LIB_FILES="$$($(TOP_ORFS) print-SLOW_LIB_FILES | sed 's/^[A-Z_]*: //')" \
-	  FAST_LIB_FILES="$$($(TOP_ORFS) print-FAST_LIB_FILES | sed 's/^[A-Z_]*: //')"; \
+	  FAST_LIB_FILES="$$($(TOP_ORFS) print-FAST_LIB_FILES | sed 's/^[A-Z_]*: //')" \
+	  TYPICAL_LIB_FILES="$$($(TOP_ORFS) print-TYPICAL_LIB_FILES | sed 's/^[A-Z_]*: //')"; \
 	if [ ! -f $(FLAT_TOP)/parasitics/$(1).spef ]; then \
 	  ACQ_TOP_DB=$(FLAT_TOP_DB) $(OPENROAD) -no_splash -exit -threads 4 scripts/flat_timing.tcl \
 	    > $(FLAT_DIR)/top_parasitics.log 2>&1 || exit 1; \
@@ -50,14 +51,15 @@ flat_setup = \
 top-flat-timing:
 	$(call flat_setup,SS); \
 	status=0; \
-	for mode in func shift; do for corner in slow fast; do \
-	  spef=$$(if [ $$corner = slow ]; then echo SS; else echo FF; fi); top=""; \
+	for mode in func shift; do for run in slow_setup slow_hold typical_hold fast_hold; do \
+	  corner=$${run%_*}; check=$${run#*_}; \
+	  spef=$$(case $$corner in slow) echo SS;; typical) echo TT;; fast) echo FF;; esac); top=""; \
 	  if [ -f $(FLAT_TOP)/parasitics/$$spef.spef ]; then \
 	    top="ACQ_TOP_NETLIST=$(FLAT_TOP)/layout/final.v ACQ_TOP_SPEF=$(FLAT_TOP)/parasitics/$$spef.spef"; fi; \
-	  env $$top ACQ_FLAT_MODE=$$mode ACQ_FLAT_CORNER=$$corner \
+	  env $$top ACQ_FLAT_MODE=$$mode ACQ_FLAT_CORNER=$$corner ACQ_FLAT_CHECK=$$check \
 	    ACQ_TILE_NETLIST=$(FLAT_TILE)/layout/final.v ACQ_TILE_SPEF=$(FLAT_TILE)/parasitics/$$spef.spef \
-	    $(STA) -no_splash -exit -threads 4 scripts/flat_timing.tcl > $(FLAT_DIR)/$${mode}_$$corner.log 2>&1 || status=1; \
-	  grep "^FLAT TIMING" $(FLAT_DIR)/$${mode}_$$corner.log; \
+	    $(STA) -no_splash -exit -threads 4 scripts/flat_timing.tcl > $(FLAT_DIR)/$${mode}_$$run.log 2>&1 || status=1; \
+	  grep "^FLAT TIMING" $(FLAT_DIR)/$${mode}_$$run.log || status=1; \
 	done; done; exit $$status
 
 # Hold on every hop of the sum and replica chains at FF, once with the tiles

@@ -42,14 +42,24 @@ if {[info commands ::ord::get_db] ne ""} {
 set corner $::env(ACQ_FLAT_CORNER)
 set mode $::env(ACQ_FLAT_MODE)
 set tile_view [expr {[info exists ::env(ACQ_FLAT_TILE_VIEW)] ? $::env(ACQ_FLAT_TILE_VIEW) : "netlist"}]
-set check [dict get {slow setup fast hold} $corner]
-set path_delay [dict get {setup max hold min} $check]
 set tiles 8
 
 proc fail {message} {
   puts "FLAT TIMING FAIL: $message"
   exit 1
 }
+
+if {[info exists ::env(ACQ_FLAT_CHECK)]} {
+  set check $::env(ACQ_FLAT_CHECK)
+} elseif {[dict exists {slow setup typical hold fast hold} $corner]} {
+  set check [dict get {slow setup typical hold fast hold} $corner]
+} else {
+  fail "ACQ_FLAT_CORNER is $corner, not slow, typical or fast"
+}
+if {$check ni {setup hold}} {
+  fail "ACQ_FLAT_CHECK is $check, not setup or hold"
+}
+set path_delay [dict get {setup max hold min} $check]
 
 if {$tile_view ni {netlist liberty}} {
   fail "ACQ_FLAT_TILE_VIEW is $tile_view, not netlist or liberty"

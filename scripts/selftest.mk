@@ -3,7 +3,7 @@
 # caught only when it exits non-zero and its log holds the verdict line of
 # that fault, so a crash or a missing file is never taken for a catch.
 SELFTEST_CHECKS := slvt_share tile_power_check check_floorplan check_top_floorplan scan_shift_sim \
-                   regfile_report check_clock_match check_clock_slew flat_timing four_state_sim
+                   regfile_report check_clock_match check_clock_slew flat_timing chain_hops four_state_sim
 
 .PHONY: check-bad-inputs $(addprefix bad-input-,$(SELFTEST_CHECKS))
 
@@ -150,6 +150,14 @@ bad-input-flat_timing: | $(SELFTEST)
 	  ACQ_TILE_SPEF=$(FLAT_TILE)/parasitics/FF.spef \
 	  $(STA) -no_splash -exit -threads 3 scripts/flat_timing.tcl > $(SELFTEST)/flat_timing.log 2>&1; status=$$?; \
 	$(call selftest_verdict,flat_timing,^FLAT TIMING FAIL: func fast hold slack -[0-9.]+ ps,^chain hop 1 to 2 +-[0-9.]+)
+
+# CHAIN HOPS
+# Every hop holds except one that has no timed path, which must not pass.
+bad-input-chain_hops: | $(SELFTEST)
+	@tclsh $(SELFTEST_CASES)/untimed_hops.tcl $(SELFTEST)/chain_hops \
+	  || { echo "BAD INPUT chain_hops: NOT BUILT, no hop tables"; exit 1; }; \
+	tclsh scripts/chain_hops.tcl $(SELFTEST)/chain_hops > $(SELFTEST)/chain_hops.log 2>&1; status=$$?; \
+	$(call selftest_verdict,chain_hops,^CHAIN HOPS FAIL: the shift replica hop from tile 3 to tile 2 has no timed path)
 
 # FOUR-STATE SIMULATION
 # The copy runs in a folder of its own, where the script finds the testbench
