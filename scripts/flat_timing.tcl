@@ -356,6 +356,28 @@ dict for {name path} $worst_paths {
   report_checks -path_delay $path_delay -through [dict get $groups $name] -fields {slew cap fanout} -digits 1
 }
 
+# CLOCK CROSSINGS
+# The worst path each way between core_clk and axi_clk, with the pin skew
+# window of the func constraints in its uncertainty
+if {$mode eq "func"} {
+  foreach {from to} {core_clk axi_clk axi_clk core_clk} {
+    set paths [find_timing_paths -path_delay $path_delay -from [get_clocks $from] -to [get_clocks $to] \
+      -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $paths]} {
+      fail "no timed path from $from to $to"
+    }
+    set path [lindex $paths 0]
+    foreach other $paths {
+      if {[get_property $other slack] < [get_property $path slack]} {
+        set path $other
+      }
+    }
+    puts [format "crossing %s to %s: worst %s slack %.1f ps, %s -> %s" $from $to $check \
+      [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+      [get_full_name [get_property $path endpoint]]]
+  }
+}
+
 # VERDICT
 if {$worst < 0} {
   fail [format "%s %s %s slack %.1f ps%s" $mode $corner $check $worst $estimate]
