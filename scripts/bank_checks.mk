@@ -6,7 +6,7 @@
 # stays out of the sign-off bench. The runs are those in which the bank's
 # abort input rises. A run passes when it ends with BENCH PASS, has no
 # failure, and the checker's own line shows that it saw an abort.
-BANK_CHECKS_RUNS := workload axi_reset review reset_edges reset_packets collisions
+BANK_CHECKS_RUNS := workload axi_reset review reset_edges reset_packets collisions abort_sums
 BANK_CHECKS_RTL  ?= rtl
 BANK_CHECKS_OUT  ?= $(BUILD)/bank_checks
 BANK_CHECKS_JOBS ?= 4
