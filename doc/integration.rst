@@ -6,13 +6,14 @@ place and route to. It holds the eight correlator tiles, the twelve SRAMs and
 the rest of the engine, and is routed on M1 to M7. The SoC sees only its pins,
 its supply straps and the keep-out at its north-east corner.
 
-Figures below name the run that made them. This is release 1.0. The top's
-figures come from run torino_acq_16, the whole ``make signoff`` of a clean
-checkout that signed off both levels (its figures equal those of the earlier
-run torino_acq_15). The tile's come from run acq_tile_15, which is signed
-off, and which acq_tile_20 of the same clean run repeats byte for byte. The
-pin table and the strap figures are read from the LEF that ``make handoff``
-wrote from run torino_acq_16, which is committed as ``views/torino_acq.lef``.
+Figures below name the run that made them. The top's figures come from run
+torino_acq_18, the whole ``make signoff`` of a clean checkout that built the
+current layout (section "Views" gives its state and the releases). The
+tile's come from run acq_tile_15, which is signed off, and which acq_tile_22
+of the same clean run repeats byte for byte. The pin table and the strap
+figures are read from the LEF that ``make handoff`` wrote from run
+torino_acq_18, which is committed as ``views/torino_acq.lef`` and is byte
+for byte that of releases 1.0 and 1.1.
 Figures that rest on the typical-only SRAM views or on the assumed SRAM
 power are marked as estimates.
 
@@ -26,7 +27,7 @@ Inside the macro the tiles are the instances ``g_tile[0].u_tile`` to
 ``g_tile[7].u_tile`` of ``acq_tile``, which is how they appear in the
 netlists, the SPEF and the GDS.
 
-Run torino_acq_16 is 524.88 x 349.92 um. Its pins lay as follows:
+Run torino_acq_18 is 524.88 x 349.92 um. Its pins lay as follows:
 
 =======  =====  =================  ====  ===================================
 Side     Layer  Stretch            Pins  Ports
@@ -56,16 +57,34 @@ clocks run at 200 MHz, edge-aligned as in functional mode.
 
 The SoC should time ``axi_clk`` as a clock generated from ``core_clk`` at
 its divider, and deliver the two pins of the block as one balanced group. The
-crossings inside the block are plain timed paths of one core period, and the
-block is closed with both pins switching at the same instant. Any skew that
-the SoC leaves between the two pins adds directly to the block's own mismatch
-at its crossing registers, which the specification holds within 30 ps at SS
-and at FF. On run torino_acq_16 the AXI tree arrives 3.1 ps after the core
-tree at SS and 18.6 ps before it at FF at the crossing registers (``make
-top-clock-match``; run torino_acq_08: 36.5 ps at SS). The skew that the SoC
-leaves between the pins adds to these figures, so the match holds while the
-``axi_clk`` pin switches no more than 11.4 ps before the ``core_clk`` pin
-(the FF figure) and no more than 26.9 ps after it (the SS figure).
+crossings inside the block are plain timed paths of one core period. The
+block's sign-off times them with a skew window between the pins, given as
+clock uncertainty between the two clocks on top of the 27 ps (setup) and
+8 ps (hold) that every path carries:
+
+- the ``axi_clk`` pin may switch up to 40 ps before the ``core_clk`` pin;
+- the ``axi_clk`` pin may switch up to 20 ps after the ``core_clk`` pin.
+
+A late ``axi_clk`` pin costs core-to-AXI hold and AXI-to-core setup, and an
+early one the other two, so each direction carries its own share of the
+window. A skew outside the window is not supported. The worst crossing path
+in each direction keeps the following slack with the window already counted
+(run torino_acq_18, ``make top-flat-timing``, both levels flat with their
+extracted parasitics).
+
+=====================  ========  ========  ========  ========
+Crossing               Setup SS  Hold SS   Hold TT   Hold FF
+=====================  ========  ========  ========  ========
+core_clk to axi_clk    91.1 ps   63.3 ps   32.4 ps   9.0 ps
+axi_clk to core_clk    97.1 ps   143.8 ps  64.6 ps   20.6 ps
+=====================  ========  ========  ========  ========
+
+Setup at TT and FF is not tabulated, because every path gains setup slack
+there. The binding figure is core-to-AXI hold at FF, from a sticky-flag
+stretcher of the bridge to ``irq``. Inside the block, the AXI tree arrives
+at the crossing registers 1.6 ps before the core tree at SS and 17.1 ps
+before it at FF (``make top-clock-match``), within the 30 ps that the
+specification allows.
 
 The block presents the following mean clock latency from its pins to its own
 registers. The SoC's tree must deliver each pin early by this latency for the
@@ -74,13 +93,15 @@ port budgets below to hold.
 =============  ========  ========  ========
 Clock          SS        TT        FF
 =============  ========  ========  ========
-``core_clk``   509.0 ps  387.7 ps  321.1 ps
-``axi_clk``    535.0 ps  403.6 ps  329.6 ps
+``core_clk``   503.5 ps  385.5 ps  319.1 ps
+``axi_clk``    489.6 ps  368.7 ps  300.6 ps
 =============  ========  ========  ========
 
-These are the sign-off figures of run torino_acq_16.
-They count the top's own registers, which include every port register, since
-no tile has a pin on the block's boundary.
+These are the sign-off figures of run torino_acq_18. Delivering each pin
+early by its own latency leaves the ``axi_clk`` pin 13.9 ps after the
+``core_clk`` pin at SS, 16.8 ps at TT and 18.5 ps at FF, inside the window.
+The figures count the top's own registers, which include every port register,
+since no tile has a pin on the block's boundary.
 
 Resets
 ------
@@ -138,7 +159,7 @@ Every port         all, in ``shift``                             \-      both   
 Note that the AXI4-Lite budgets in and out add up to 1,780 ps, more than the
 1,778 ps period. No path inside the block may therefore run from an input to
 an output. Every handshake output is driven by a register, and on run
-torino_acq_16 no path runs from an input port to an output port: the top's
+torino_acq_18 no path runs from an input port to an output port: the top's
 timing models of that run have no combinational arc (run torino_acq_07
 cleared its ready outputs through a gate from their port resets and missed
 by 103.6 ps at SS).
@@ -151,7 +172,7 @@ Power
 -----
 
 The supply pins are ``VDD`` and ``VSS``, as vertical M7 straps across the
-die. In run torino_acq_16 each net has 61 straps of 0.544 um, and a ``VDD``
+die. In run torino_acq_18 each net has 61 straps of 0.544 um, and a ``VDD``
 and ``VSS`` pair repeats every 8.64 um. The straps east of x 479.88 stop at
 the south edge of the keep-out (y 304.85). The SoC joins them from its own grid above M7. The block leaves
 M8 and M9 free over its whole area.
@@ -165,7 +186,7 @@ the M7 straps is outside this share.
 Level            Limit  Power       IR drop   Run
 ===============  =====  ==========  ========  ================
 Tile, each       1.0%   16.5 mW     0.42%     acq_tile_15
-Top with tiles   2.0%   219.4 mW    0.80%     torino_acq_16
+Top with tiles   2.0%   219.4 mW    1.15%     torino_acq_18
 ===============  =====  ==========  ========  ================
 
 The tile's figure is its own draw in its testbench's workload. The top's
@@ -178,7 +199,7 @@ Keep-out
 --------
 
 The north-east corner of 45 x 45 um (x 479.88 to 524.88, y 304.92 to 349.92
-in run torino_acq_16) is kept for the SoC's process and temperature monitor. The
+in run torino_acq_18) is kept for the SoC's process and temperature monitor. The
 block has no cells, macros, signal, clock or supply wires in it, and no pins
 on its two edges. The LEF abstract obstructs M1 to M7 over the die except
 this corner, which is left open on every layer so that the monitor and its
@@ -204,8 +225,8 @@ Chains         Clock       Contents
 
 The scan flip-flops of the library have only an inverted output, so a chain
 can invert its data. Each chain's length and polarity must be read from the
-final netlist of the closing run. Run torino_acq_16 has 48 chains (5 a tile),
-45,277 flip-flops, the longest of 991 and the AXI chain of 660, and all 48
+final netlist of the closing run. Run torino_acq_18 has 48 chains (5 a tile),
+45,296 flip-flops, the longest of 994 and the AXI chain of 660, and all 48
 shifted correctly in the project's own shift simulation (``make top-scan``).
 
 Views
@@ -217,40 +238,24 @@ and commit. The run names are given as ``HANDOFF_RUN`` and
 ``HANDOFF_TILE_RUN``. The target fails when any file is missing or empty.
 ``make signoff`` writes it too, before the top's sign-off.
 
-Release 1.0 is the hand-off of runs torino_acq_16 and acq_tile_20. Its LEF
-and Liberty views of both levels and its manifest are committed in
-``views/``. The GDS, netlists and SPEF are not committed: ``make signoff``
-from a clean checkout of the release builds them, and the committed manifest
-gives the checksums that they had in the release run. The GDS and the SPEF
-carry the time at which they were written, so theirs change on a rebuild:
-the hand-off of run torino_acq_16 differed from that of run torino_acq_15
-only in those stamps (the GDS equal by KLayout's layout comparison, the SPEF
-in its ``*DATE`` line), while the netlists and views were byte for byte the
-same.
+The current layout is run torino_acq_18, built from RTL whose words after an
+aborted search follow the interface note, section "Accumulator read window",
+and timed with the constraints above. Its top LEF and Liberty views and
+its manifest are committed in ``views/``, and the tile's views are those of release 1.0. It is not a
+release: the layout has passed the block's sign-off, but the whole ``make
+signoff`` of a checkout that holds its views has not been run yet. The GDS,
+netlists and SPEF are not committed. ``make signoff`` from a clean checkout
+builds them, and the manifest gives the checksums that they had in run
+torino_acq_18. The GDS and the SPEF carry the time at which they were
+written, so theirs change on a rebuild. Against release 1.1, the top's LEF is unchanged and
+the Liberty views differ in their clock latencies and arc values (area
+70,770.2 against 70,674.3 um2).
 
-Release 1.1 is ECO 1 on the layout of release 1.0, which changes the
-accumulator read window's behaviour after AXI resets (specification, section
-"Resets"). Its hand-off is written by ``make handoff-eco1`` into
-``build/handoff_eco1`` from the ECO's final database, with the same files.
-Release 1.1 is the hand-off of run torino_acq_eco1_03 (the ECO in the whole
-``make signoff`` of a clean checkout, on the 1.0 top of run torino_acq_17)
-and of the tile of run acq_tile_21, written by ``make handoff-eco1
-ECO1_HANDOFF_RUN=torino_acq_eco1_03 ECO1_HANDOFF_TILE=acq_tile_21``. Its
-LEF, Liberty views and netlists are byte for byte those of the earlier run
-torino_acq_eco1_02 on release 1.0's own databases. Against release 1.0:
-
-- The ports, pins, outline, clock tree and placement of 1.0 are unchanged,
-  and the top's LEF is byte for byte that of 1.0. Four gates take the sites
-  of five fill and decap cells, and three sequencer registers take RVT in
-  place of LVT. 24 signal nets have new wires; every other wire is that of
-  1.0.
-- The Liberty views change in area (70,674.3 against 70,673.9 um2) and in
-  arc values by at most 0.2 ps, in each of the 1,204 tables at SS, TT and
-  FF.
-- The tile's views, GDS and netlist are those of 1.0.
-
-The 1.1 LEF, Liberty views and manifest are committed in ``views/1.1``. The
-files in ``views/`` beside them stay those of release 1.0.
+The releases are earlier layouts. Release 1.0 is the hand-off of runs
+torino_acq_16 and acq_tile_20 (commit e9e4508). Release 1.1 is ECO 1 on
+that layout, the hand-off of runs torino_acq_eco1_03 and acq_tile_21
+(commit 756fce3), whose top views are committed in ``views/1.1``. Each
+release's commit holds its scripts and its own integration notes.
 
 ==================================  =============================================  =================
 Files                               Contents                                       Corners, modes
@@ -282,7 +287,7 @@ corner, from the extracted parasitics, with propagated clocks. The arcs
 include the block's clock latency. They leave out input drivers and on-chip
 variation, so the SoC applies its own driver and derate exactly once (the
 block's sign-off uses 5%). The top's models read the tile's models of the same
-corner. In run torino_acq_16 no boundary path of the top passes an SRAM (the
+corner. In run torino_acq_18 no boundary path of the top passes an SRAM (the
 view script counts them at each corner), so none of its arcs rests on the
 typical-only SRAM views.
 

@@ -226,8 +226,9 @@ Bits   Field of ``s_axil_araddr``
 =====  ==========================================
 
 The words hold what the last search wrote. After a completed search they are
-its final sums, and after an aborted search they are the partial sums that
-it reached. Neither reset clears them, and they are undefined until a first
+its final sums. After an aborted search each word holds the sum over the
+windows that the search completed, and over the cut window too where that
+window had already passed the word's phase. Neither reset clears them, and they are undefined until a first
 search has written them. A window read is answered later than a register
 read, because its word is fetched from the accumulator SRAM in the core
 domain. Each window read carries a tag that returns with its word, and a

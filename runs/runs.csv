@@ -113,3 +113,9 @@ torino_acq_17,top,signoff,21.1,,0.4,,0,7312,,"SIGNOFF PASS (30 passed, rebuilt 4
 torino_acq_eco1_03,top,eco1_route,,,,0,0,,,"ECO 1 on torino_acq_17's final database inside make signoff: the same 28 nets as run eco1_02; 73 router violations after pass 1, 0 after pass 2; 29.0 min, 20.2 GiB"
 torino_acq_eco1_03,top,eco1_hold,21.1,0.0,3.7,,,,,"the same 3 sequencer registers LVT to RVT; final DEF and netlist byte-identical to run eco1_02's"
 torino_acq_eco1_03,top,signoff,21.1,,3.7,,0,7312,,"SIGNOFF PASS (32 passed; nets_rerouted 24 of at most 28; record 15 of 15); --release 33 passed; every project script passes; release 1.1"
+acq_tile_22,tile,signoff,7.9,,3.6,0,0,4052,,"make signoff of commit cf439ee from a clean clone; views byte-identical to the committed ones; constrained failed (scan_en had no shift input delay); with b7b67a1 on the same database SIGNOFF PASS (28 passed), shift hold timed on every scan flop; 52.6 min to abstract"
+torino_acq_18,top,cts,1.2,,7.2,,,,5756,"new layout: sequencer head tail after an abort, skew window as inter-clock uncertainty, shift with every scan flop clocked; hold buffers up from 2,062 for the crossings' uncertainty"
+torino_acq_18,top,grt,2.7,,,0,,,819,"no overflow, 6.34% used, M3 9.53%; 3 of 29 clock branches over 8 ps (worst 11.4 ps, at the end of the Vt range); 26.5 min"
+torino_acq_18,top,route,12.4,,-16.7,,0,,,"14,922 to 0 violations in 7 passes; 52.8 min, 18.4 GiB"
+torino_acq_18,top,eco,16.3,,1.8,,0,,,"one round, 1,524 cells changed; 14,779 to 0 violations in 5 passes; 63.1 min, 20.9 GiB; Vt step swapped none"
+torino_acq_18,top,signoff,16.3,,1.8,,0,7414,,"29 passed, rebuilt 4 of 4, faults 2 of 2 (abort_sums catches the 1.1 sequencer); failed levels (tile's first report) and record (wire length 3% under 1.1); shift hold +1.8 ps at FF on every scan flop; scan, SLVT, clock match, flat timing pass"
