@@ -119,3 +119,4 @@ torino_acq_18,top,grt,2.7,,,0,,,819,"no overflow, 6.34% used, M3 9.53%; 3 of 29 
 torino_acq_18,top,route,12.4,,-16.7,,0,,,"14,922 to 0 violations in 7 passes; 52.8 min, 18.4 GiB"
 torino_acq_18,top,eco,16.3,,1.8,,0,,,"one round, 1,524 cells changed; 14,779 to 0 violations in 5 passes; 63.1 min, 20.9 GiB; Vt step swapped none"
 torino_acq_18,top,signoff,16.3,,1.8,,0,7414,,"29 passed, rebuilt 4 of 4, faults 2 of 2 (abort_sums catches the 1.1 sequencer); failed levels (tile's first report) and record (wire length 3% under 1.1); shift hold +1.8 ps at FF on every scan flop; scan, SLVT, clock match, flat timing pass"
+torino_acq_18,top,signoff_record,16.3,,1.8,,0,7414,,"signoff run --record on the same databases after the tile's sign-off ran again: SIGNOFF PASS (30 passed; rebuilt 4 of 4, levels, faults 2 of 2); figures written to runs/signoff.csv"

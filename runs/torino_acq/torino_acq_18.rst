@@ -113,8 +113,8 @@ ba954b7 and ``faults`` 2 of 2: the 1.1 sequencer is caught by
 ``abort_sums`` (``38 words hold neither sum, the first bin 0 I phase 603
 reads -76, windows 0 to 0 give -12 and 0 to 1 give -74``) and the 1.0
 bridge by ``withdrawn_reads``. The two failures are the tile's report of the
-failed first run and the wire length, 3% under the 1.1 figure. The run that
-renews them is under "Record run" below.
+failed first run and the wire length, 3% under the 1.1 figure. The runs that
+renewed them are under "Record run" below.
 
 Worst slack by mode and corner::
 
@@ -167,6 +167,25 @@ Project scripts
 
 Record run
 ----------
+
+After ``make signoff`` had ended its sign-off steps, two runs on the same
+databases renewed what the first runs had left failed, in the run's clone
+at commit ba954b7 with b7b67a1 in it:
+
+- ``signoff run signoff/acq_tile.toml`` into the tile's own folder, which
+  the top's ``levels`` check reads: SIGNOFF PASS, 28 passed (4.4 minutes).
+- ``signoff run signoff/torino_acq.toml --record`` into a folder of its own,
+  started beside the flat timing and the chain hops (44.0 minutes)::
+
+      PASS  ... rebuilt 4 of 4, levels 1 of 1, goals 1 of 1, faults 2 of 2
+      N/A   record  13 figures were written to runs/signoff.csv, not compared
+      SIGNOFF PASS torino_acq: 30 passed; not applicable: lock, frozen,
+                   antenna, record
+
+  Its figures equal those of the first run. ``lock`` is not applicable in a
+  clone without the locked limits beside it; ``signoff lock`` passes in the
+  checkout. ``runs/signoff.csv`` holds the figures it wrote, so ``record``
+  is judged against them from now on.
 
 Before-and-after
 ----------------

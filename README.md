@@ -7,7 +7,7 @@ Doppler bins, and streams the two strongest peaks of each bin. It is
 hardened on ASAP7 at 1.125 GHz as eight correlator tiles (`acq_tile`, 80
 taps each) under the top `torino_acq`, which holds the 12 SRAMs.
 
-**Main: a new layout, not yet signed off as a whole.** This commit holds
+**Main: a new layout, signed off on its databases, not yet by one whole run.** This commit holds
 one new layout for three faults of release 1.1: the words of an aborted
 search could hold wrong sums (the head stream stopped at the abort while
 issued slots still stepped the replicas), the shift hold of every scan flop
@@ -22,7 +22,8 @@ fresh clone (runs `acq_tile_22` and `torino_acq_18`, record in
 `runs/torino_acq/torino_acq_18.rst`) reached the top's sign-off after 3 h 26
 min; three commits that change no file of the layout flow went into its
 clone while it ran (the tile's shift constraints, the bench run `abort_sums`, the
-top's views). Its figures are in the table below. What is still open for
+top's views). On its databases both levels give SIGNOFF PASS, and every
+project script passed. Its figures are in the table below. What is still open for
 sign-off is listed under "Status".
 
 **Releases.** Release 1.1 (ECO 1, commit 756fce3, tag `v1.1`, built from
@@ -113,7 +114,11 @@ Closed at this commit:
   the tile's shift constraints of commit b7b67a1 on its database. The top's
   sign-off inside the run passed 29 checks, `rebuilt` 4 of 4 and `faults`
   2 of 2 among them, and failed `levels` (the tile's first report) and
-  `record` (wire length 3% under 1.1's). `make top-scan`, `make top-slvt`,
+  `record` (wire length 3% under 1.1's). On the same databases the tile's
+  sign-off was run again, and then `signoff run signoff/torino_acq.toml
+  --record` gave SIGNOFF PASS (30 passed, `rebuilt` 4 of 4, `levels` and
+  `faults` among them), and `runs/signoff.csv` holds its figures. `make
+  top-scan`, `make top-chain-hops`, `make top-slvt`,
   `make top-clock-match`, `make top-flat-timing`, `make tile-scan`, `make
   tile-regfile`, `make tile-slvt`, `make top-tile-power`, `make
   check-four-state` and `make top-mutant-proofs` passed on it, and CI
