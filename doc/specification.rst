@@ -45,12 +45,11 @@ the range and the value nearest the planned size.
 
 The planned sizes are now the measured ones. At 80 taps the tile
 synthesizes to 20,132 cells (3,406 um2 of cells, 4,710 flip-flops). The
-top's own logic synthesizes to 43,917 cells with the RTL of commit 698d576
-(42,986 with that of commit 3468658), mostly in the bank, the peak unit, the
-feeder and the loader, against the planned 15,000. Both levels hold 204,973
-cells at synthesis and 229,453 in the final netlists (8 x 22,254 in the
-tiles and 51,421 in the top, run torino_acq_16, tap and fill cells not
-counted). The following follow from ``TAPS`` and are derived in the RTL
+top's own logic synthesizes to 43,759 cells with the current RTL (43,917
+with that of commit 698d576), mostly in the bank, the peak unit, the feeder
+and the loader, against the planned 15,000. Both levels hold 204,815 cells
+at synthesis and 231,460 in the final netlists (8 x 22,254 in the tiles and
+53,428 in the top, run torino_acq_18, tap and fill cells not counted). The following follow from ``TAPS`` and are derived in the RTL
 package ``acq_pkg``:
 
 ========================  ==============================  ==============
