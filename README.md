@@ -122,7 +122,8 @@ Closed at this commit:
   `make top-clock-match`, `make top-flat-timing`, `make tile-scan`, `make
   tile-regfile`, `make tile-slvt`, `make top-tile-power`, `make
   check-four-state` and `make top-mutant-proofs` passed on it, and CI
-  passed on commit 38adaf5, `make top-bank-checks` (7 of 7) among it.
+  passed on commits 38adaf5 and e8a2014, `make top-bank-checks` (7 of 7)
+  among it; the commits after e8a2014 change documents and records only.
 
 Open:
 
