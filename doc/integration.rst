@@ -8,12 +8,13 @@ its supply straps and the keep-out at its north-east corner.
 
 Figures below name the run that made them. The top's figures come from run
 torino_acq_18, the whole ``make signoff`` of a clean checkout that built the
-current layout (section "Views" gives its state and the releases). The
-tile's come from run acq_tile_15, which is signed off, and which acq_tile_22
-of the same clean run repeats byte for byte. The pin table and the strap
-figures are read from the LEF that ``make handoff`` wrote from run
+current layout, release 1.2 (section "Views" gives the releases). Its
+release run torino_acq_19 rebuilt the same layout and gave the same
+figures. The tile's come from run acq_tile_15, which is signed off, and
+which acq_tile_22 and acq_tile_23 repeat byte for byte. The pin table and
+the strap figures are read from the LEF that ``make handoff`` wrote from run
 torino_acq_18, which is committed as ``views/torino_acq.lef`` and is byte
-for byte that of releases 1.0 and 1.1.
+for byte that of releases 1.0, 1.1 and 1.2.
 Figures that rest on the typical-only SRAM views or on the assumed SRAM
 power are marked as estimates.
 
@@ -238,22 +239,25 @@ and commit. The run names are given as ``HANDOFF_RUN`` and
 ``HANDOFF_TILE_RUN``. The target fails when any file is missing or empty.
 ``make signoff`` writes it too, before the top's sign-off.
 
-The current layout is run torino_acq_18, built from RTL whose words after an
-aborted search follow the interface note, section "Accumulator read window",
-and timed with the constraints above. Its top LEF and Liberty views and
-its manifest are committed in ``views/``, and the tile's views are those of release 1.0. It is not a
-release: the layout has passed the block's sign-off, but the whole ``make
-signoff`` of a checkout that holds its views has not been run yet. The GDS,
-netlists and SPEF are not committed. ``make signoff`` from a clean checkout
-builds them, and the manifest gives the checksums that they had in run
-torino_acq_18. The GDS and the SPEF carry the time at which they were
-written, so theirs change on a rebuild. Against release 1.1, the top's LEF is unchanged and
-the Liberty views differ in their clock latencies and arc values (area
-70,770.2 against 70,674.3 um2).
+The current layout is release 1.2: run torino_acq_18, built from RTL whose
+words after an aborted search follow the interface note, section
+"Accumulator read window", and timed with the constraints above. Its
+release run torino_acq_19 (with acq_tile_23), the whole ``make signoff`` of
+commit b105cfe from a clean checkout, rebuilt the same layout and gave
+SIGNOFF PASS at both levels. The top's LEF and Liberty views and the
+release hand-off's manifest are committed in ``views/``, and the tile's
+views are those of release 1.0. The GDS, netlists and SPEF are not
+committed. ``make signoff`` from a clean checkout builds them, and the
+manifest gives the checksums that they had in run torino_acq_19. The GDS
+and the SPEF carry the time at which they were written, so theirs change on
+a rebuild, and the synthesized netlists carry the checkout's path in their
+``src`` attributes. Against release 1.1, the top's LEF is unchanged and the
+Liberty views differ in their clock latencies and arc values (area 70,770.2
+against 70,674.3 um2).
 
-The releases are earlier layouts. Release 1.0 is the hand-off of runs
-torino_acq_16 and acq_tile_20 (commit e9e4508). Release 1.1 is ECO 1 on
-that layout, the hand-off of runs torino_acq_eco1_03 and acq_tile_21
+The earlier releases are earlier layouts. Release 1.0 is the hand-off of
+runs torino_acq_16 and acq_tile_20 (commit e9e4508). Release 1.1 is ECO 1
+on that layout, the hand-off of runs torino_acq_eco1_03 and acq_tile_21
 (commit 756fce3), whose top views are committed in ``views/1.1``. Each
 release's commit holds its scripts and its own integration notes.
 

@@ -120,3 +120,7 @@ torino_acq_18,top,route,12.4,,-16.7,,0,,,"14,922 to 0 violations in 7 passes; 52
 torino_acq_18,top,eco,16.3,,1.8,,0,,,"one round, 1,524 cells changed; 14,779 to 0 violations in 5 passes; 63.1 min, 20.9 GiB; Vt step swapped none"
 torino_acq_18,top,signoff,16.3,,1.8,,0,7414,,"29 passed, rebuilt 4 of 4, faults 2 of 2 (abort_sums catches the 1.1 sequencer); failed levels (tile's first report) and record (wire length 3% under 1.1); shift hold +1.8 ps at FF on every scan flop; scan, SLVT, clock match, flat timing pass"
 torino_acq_18,top,signoff_record,16.3,,1.8,,0,7414,,"signoff run --record on the same databases after the tile's sign-off ran again: SIGNOFF PASS (30 passed; rebuilt 4 of 4, levels, faults 2 of 2); figures written to runs/signoff.csv"
+acq_tile_23,tile,signoff,7.9,,3.6,0,0,4052,,"release run of 1.2: make signoff of commit b105cfe from a clean clone on a machine with an empty cache; views byte-identical to the committed ones; SIGNOFF PASS (28 passed, record 14 of 14); --release SIGNOFF PASS (28 passed); 52.8 min to abstract"
+torino_acq_19,top,route,,,,,0,,,"release run of 1.2: make signoff of commit b105cfe from a clean clone; 14,922 to 0 violations in 7 passes, as run 18; 55.8 min, 18.5 GiB"
+torino_acq_19,top,eco,16.3,,1.8,,0,,,"as run 18: read setup +12.4 ps and hold -16.7 ps, 14,779 to 0 violations in 5 passes; one round; Vt step swapped none; 76.3 min, 20.8 GiB"
+torino_acq_19,top,signoff,16.3,,1.8,,0,7414,,"SIGNOFF PASS (31 passed; rebuilt 4 of 4, levels, faults 2 of 2, record 15 of 15); final netlist and views byte-identical to run 18's; every project script passes (scan, SLVT, clock match, flat timing, chain hops, bank checks, mutant proofs); 36.8 min"

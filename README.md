@@ -7,39 +7,41 @@ Doppler bins, and streams the two strongest peaks of each bin. It is
 hardened on ASAP7 at 1.125 GHz as eight correlator tiles (`acq_tile`, 80
 taps each) under the top `torino_acq`, which holds the 12 SRAMs.
 
-**Main: a new layout, signed off on its databases, not yet by one whole run.** This commit holds
-one new layout for three faults of release 1.1: the words of an aborted
-search could hold wrong sums (the head stream stopped at the abort while
-issued slots still stepped the replicas), the shift hold of every scan flop
-behind a clock gate was untimed (OpenSTA passes no clock through an ICG
-whose SE is held at 1), and the integration notes' clock-skew window did not
-come from the crossings. The sequencer now keeps the head shifts on their
-schedule after an abort, shift mode holds only the scan flops' SE pins, and
-the crossings carry the SoC's pin skew window (`axi_clk` from 40 ps before
-to 20 ps after `core_clk`) as inter-clock uncertainty. ECO 1's bridge
-change is part of `rtl/`. The whole `make signoff` of commit cf439ee from a
-fresh clone (runs `acq_tile_22` and `torino_acq_18`, record in
-`runs/torino_acq/torino_acq_18.rst`) reached the top's sign-off after 3 h 26
-min; three commits that change no file of the layout flow went into its
-clone while it ran (the tile's shift constraints, the bench run `abort_sums`, the
-top's views). On its databases both levels give SIGNOFF PASS, and every
-project script passed. Its figures are in the table below. What is still open for
-sign-off is listed under "Status".
+**Main: release 1.2, signed off.** Release 1.2 mends three faults of
+release 1.1: the words of an aborted search could hold wrong sums (the head
+stream stopped at the abort while issued slots still stepped the replicas),
+the shift hold of every scan flop behind a clock gate was untimed (OpenSTA
+passes no clock through an ICG whose SE is held at 1), and the integration
+notes' clock-skew window did not come from the crossings. The sequencer now
+keeps the head shifts on their schedule after an abort, shift mode holds
+only the scan flops' SE pins, and the crossings carry the SoC's pin skew
+window (`axi_clk` from 40 ps before to 20 ps after `core_clk`) as
+inter-clock uncertainty. ECO 1's bridge change is part of `rtl/`. The
+layout was built by run `torino_acq_18` (record in
+`runs/torino_acq/torino_acq_18.rst`). The release run, the whole `make
+signoff` of commit b105cfe from a fresh clone on a machine with an empty
+cache (runs `acq_tile_23` and `torino_acq_19`, record in
+`runs/torino_acq/torino_acq_19.rst`), rebuilt the same layout in 4 h 43 min
+and gave SIGNOFF PASS at both levels, with every project script passing. On its
+databases the tile's release bars (`signoff run --release`) passed; the
+top's release-bar run had not ended when this commit was made (see
+"Status"). The release is the commit that adds that record (tag `v1.2`),
+and its views and hand-off manifest are in `views/`. What is still open is
+listed under "Status".
 
-**Releases.** Release 1.1 (ECO 1, commit 756fce3, tag `v1.1`, built from
+**Earlier releases.** Release 1.1 (ECO 1, commit 756fce3, tag `v1.1`, built from
 commit 7635388; release run `torino_acq_eco1_03`) and release 1.0 (commit
-e9e4508, tag `v1.0`; release run `torino_acq_16`) are signed off: each
-gave SIGNOFF PASS at both levels in a whole `make signoff` from a fresh
-clone, with every project script passing. ECO 1's scripts and patches
+e9e4508, tag `v1.0`; release run `torino_acq_16`) were signed off the same
+way. ECO 1's scripts and patches
 (`eco/`), its sign-off configuration (`signoff/torino_acq_eco1.toml`) and
 its design file (`designs/torino_acq_eco1.json`) stay in the tree for
 commit 756fce3, where `make eco1` and `make signoff` run them on the 1.0
 layout; the current `make` and CI no longer read them, and they do not run
 at this commit.
 
-![Routed torino_acq, run torino_acq_18](runs/torino_acq/torino_acq_18_final.png)
+![Routed torino_acq, run torino_acq_19](runs/torino_acq/torino_acq_19_final.png)
 
-The routed top of run `torino_acq_18` (524.88 x 349.92 um): standard cells
+The routed top of release run `torino_acq_19` (524.88 x 349.92 um; the picture is byte for byte that of `torino_acq_18`): standard cells
 by density, the eight tiles, the three SRAM kinds, the clock nets and the
 keep-out.
 
@@ -48,13 +50,14 @@ keep-out.
 Figures name the run that made them. The tile's come from the whole
 `signoff` run on `acq_tile_15` (RTL of commit 3468658, scripts of commit
 d0b6d61; record in `runs/acq_tile/acq_tile_15.rst`), which `acq_tile_16`
-to `acq_tile_22` repeat with the same figures and views. The main column
-comes from run `torino_acq_18` (the top's sign-off inside its `make
-signoff`, and the project's scripts on its databases), the 1.1 column from
+to `acq_tile_23` repeat with the same figures and views. The main column
+(release 1.2) comes from run `torino_acq_18` (the top's sign-off inside its
+`make signoff`, and the project's scripts on its databases); the release run
+`torino_acq_19` gave every figure of that column again. The 1.1 column comes from
 the release run of 1.1, `torino_acq_eco1_03`. The records give the figures
 in `runs/signoff.csv`.
 
-| Target | Requirement | Tile (`acq_tile_15`, signoff) | Top, main (`torino_acq_18`, signoff) | Top, release 1.1 (`torino_acq_eco1_03`, signoff) |
+| Target | Requirement | Tile (`acq_tile_15`, signoff) | Top, main = release 1.2 (`torino_acq_18`, signoff; `torino_acq_19` the same) | Top, release 1.1 (`torino_acq_eco1_03`, signoff) |
 |---|---|---|---|---|
 | Core clock at SS, setup | 889 ps, WNS >= 0 | +7.9 ps | +16.3 ps (flat across both levels: +16.3 ps) | +21.1 ps (flat: +21.1 ps) |
 | Hold, func | >= 0 | +3.6 ps (FF) | +1.8 ps (FF), +14.4 ps (TT), +19.8 ps (SS); flat: the same | +3.7 ps (FF), +12.2 ps (TT), +9.5 ps (SS) |
@@ -109,28 +112,30 @@ Closed at this commit:
   workloads (`signoff lock` passes).
 - The documents state the ready rules of the capture and keystream ports
   and the register details of the interface note.
-- Run `torino_acq_18`: both levels built from RTL to GDS in one `make
-  signoff` from a fresh clone. The tile gave SIGNOFF PASS (28 passed) with
-  the tile's shift constraints of commit b7b67a1 on its database. The top's
-  sign-off inside the run passed 29 checks, `rebuilt` 4 of 4 and `faults`
-  2 of 2 among them, and failed `levels` (the tile's first report) and
-  `record` (wire length 3% under 1.1's). On the same databases the tile's
-  sign-off was run again, and then `signoff run signoff/torino_acq.toml
-  --record` gave SIGNOFF PASS (30 passed, `rebuilt` 4 of 4, `levels` and
-  `faults` among them), and `runs/signoff.csv` holds its figures. `make
-  top-scan`, `make top-chain-hops`, `make top-slvt`,
-  `make top-clock-match`, `make top-flat-timing`, `make tile-scan`, `make
-  tile-regfile`, `make tile-slvt`, `make top-tile-power`, `make
-  check-four-state` and `make top-mutant-proofs` passed on it, and CI
-  passed on commits 38adaf5 and e8a2014, `make top-bank-checks` (7 of 7)
-  among it; the commits after e8a2014 change documents and records only.
+- Sign-off of release 1.2: the whole `make signoff` of commit b105cfe
+  from a fresh clone (runs `acq_tile_23` and `torino_acq_19`, 4 h 43 min)
+  gave SIGNOFF PASS at both levels inside the run (tile 28 passed; top 31
+  passed, `rebuilt` 4 of 4 against the committed views, `levels`, `faults`
+  2 of 2 and `record` 15 of 15 among them), and every project script of the
+  run passed: `make tile-scan`, `make tile-regfile`, `make tile-slvt`,
+  `make top-tile-power`, `make check-four-state`, `make top-bank-checks`
+  (7 of 7), `make top-mutant-proofs`, `make handoff`, `make top-scan`,
+  `make top-slvt`, `make top-clock-match`, `make top-flat-timing` and `make
+  top-chain-hops`. The layout, views, final netlists and figures are those
+  of run `torino_acq_18`. On its databases `signoff run
+  signoff/acq_tile.toml --release` gave SIGNOFF PASS (28 passed), and `make handoff
+  HANDOFF_RUN=torino_acq_19 HANDOFF_TILE_RUN=acq_tile_23` wrote the
+  release's hand-off, whose manifest is `views/MANIFEST`. CI passed on
+  commit b105cfe on the same machine.
 
 Open:
 
-- Sign-off of the new layout: one whole `make signoff` from a fresh clone
-  of a commit that holds this run's views and figures has not been run. It
-  takes about 4 h 30 min. Until it has given SIGNOFF PASS at both levels
-  with every project script, release 1.1 remains the signed-off design.
+- The top's release bars on run `torino_acq_19`: `signoff run
+  signoff/torino_acq.toml --release` on the run's databases had passed
+  every check but `drc` and `faults`, which were still running, when this
+  commit was made (the same checks passed in the run's own sign-off). Its
+  `lock` check is not applicable in a clone without the locked limits
+  beside it; `signoff lock` passes in the checkout.
 - The `abort_sums` sites are placed where r1's chips show the 1.1 fault; a
   scan of other slots found cuts at which the 1.1 sequencer gives no wrong
   word, so a cut elsewhere in another search can miss it (bench README,
@@ -143,7 +148,7 @@ Open:
 - Hold at FF is met by 1.8 ps at the top (bank request to a window-read
   register), and core-to-AXI crossing hold at FF by 9.0 ps beyond the skew
   window.
-- `make top-chain-hops` on run `torino_acq_18` reads one chain hop (func
+- `make top-chain-hops` on runs `torino_acq_18` and `torino_acq_19` reads one chain hop (func
   replica, tile 5 to tile 4) 20.4 ps worse flat than through the tiles'
   Liberty views, 0.4 ps beyond the tile's 20 ps `TILE_HOLD_MARGIN`; its flat
   hold is met, and the worst flat hop holds by 13.6 ps.
@@ -167,8 +172,8 @@ release, write it again with the runs' names:
 It holds the top's GDS (the tile merged in), both levels' LEF, Liberty at
 SS, TT and FF, synthesized and final netlists, SPEF, SDC by mode, the tile's
 register-file report and `MANIFEST` with each file's size and SHA-256. The
-committed `views/MANIFEST` is that of run `torino_acq_18`'s hand-off, so a
-rebuild can be compared with it file by file; the GDS and SPEF carry the
+committed `views/MANIFEST` is that of release 1.2's hand-off (run
+`torino_acq_19`), so a rebuild can be compared with it file by file; the GDS and SPEF carry the
 time at which they were written, so their checksums change on every
 rebuild. The integration notes say how to use them. Release 1.1's views and
 manifest are in `views/1.1`; release 1.0's are those of commit e9e4508.
@@ -186,7 +191,7 @@ manifest are in `views/1.1`; release 1.0's are those of commit e9e4508.
 | `flow/` | ORFS configurations, Tcl hooks and Python floorplan generators |
 | `scripts/` | the project's own checks, the sign-off script, hand-off |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
-| `views/` | the committed LEF and Liberty views of both levels and the hand-offs' manifests (generated; runs `acq_tile_15` and `torino_acq_18`, and release 1.1's run `torino_acq_eco1_03` in `views/1.1`) |
+| `views/` | the committed LEF and Liberty views of both levels and the hand-offs' manifests (generated; runs `acq_tile_15`, `torino_acq_18` and `torino_acq_19`, and release 1.1's run `torino_acq_eco1_03` in `views/1.1`) |
 | `eco/` | ECO 1 (release 1.1): the RTL and bench patches, the layout scripts on the 1.0 final database and their make rules, which run at commit 756fce3 and are not read at this commit |
 | `runs/` | table of runs, run records and layout pictures |
 
