@@ -124,3 +124,4 @@ acq_tile_23,tile,signoff,7.9,,3.6,0,0,4052,,"release run of 1.2: make signoff of
 torino_acq_19,top,route,,,,,0,,,"release run of 1.2: make signoff of commit b105cfe from a clean clone; 14,922 to 0 violations in 7 passes, as run 18; 55.8 min, 18.5 GiB"
 torino_acq_19,top,eco,16.3,,1.8,,0,,,"as run 18: read setup +12.4 ps and hold -16.7 ps, 14,779 to 0 violations in 5 passes; one round; Vt step swapped none; 76.3 min, 20.8 GiB"
 torino_acq_19,top,signoff,16.3,,1.8,,0,7414,,"SIGNOFF PASS (31 passed; rebuilt 4 of 4, levels, faults 2 of 2, record 15 of 15); final netlist and views byte-identical to run 18's; every project script passes (scan, SLVT, clock match, flat timing, chain hops, bank checks, mutant proofs); 36.8 min"
+torino_acq_19,top,release,16.3,,1.8,,0,7414,,"signoff run signoff/torino_acq.toml --release on the run's databases: SIGNOFF PASS (31 passed; lock not applicable in the clone, signoff lock passes in the checkout); release 1.2"

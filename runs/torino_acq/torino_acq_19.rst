@@ -119,11 +119,16 @@ On the run's databases, in the run's clone:
   faults).
 - ``signoff run signoff/torino_acq.toml --release -j 6`` into a folder of
   its own, started at 18:56 after the top's sign-off, beside the flat timing
-  and the chain hops: every check up to ``mutants`` passed; ``drc`` and
-  ``faults`` were still running at 20:10, when this record was written, so
-  this run has no verdict here. Its ``lock`` check is not applicable in a
-  clone without the locked limits beside it; ``signoff lock`` passes in the
-  checkout (0 of 71 locked files changed).
+  and the chain hops, ended at 20:12 (76 minutes, DRC 70 of them)::
+
+      PASS  drc          3 of 3 items passed, 4209 s
+      PASS  faults       2 of 2 items passed, 351 s
+      PASS  record       15 of 15 items passed, 0 s
+      SIGNOFF PASS torino_acq: 31 passed; not applicable: lock, frozen, antenna
+
+  Its ``lock`` check is not applicable in a clone without the locked limits
+  beside it; ``signoff lock`` passes in the checkout (0 of 71 locked files
+  changed).
 - ``make handoff HANDOFF_RUN=torino_acq_19 HANDOFF_TILE_RUN=acq_tile_23``
   into a folder of its own: HANDOFF DONE, 25 files; its manifest is
   ``views/MANIFEST``.

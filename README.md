@@ -23,9 +23,8 @@ signoff` of commit b105cfe from a fresh clone on a machine with an empty
 cache (runs `acq_tile_23` and `torino_acq_19`, record in
 `runs/torino_acq/torino_acq_19.rst`), rebuilt the same layout in 4 h 43 min
 and gave SIGNOFF PASS at both levels, with every project script passing. On its
-databases the tile's release bars (`signoff run --release`) passed; the
-top's release-bar run had not ended when this commit was made (see
-"Status"). The release is the commit that adds that record (tag `v1.2`),
+databases the release bars (`signoff run --release`) passed at both
+levels. The release is the commit that adds that record (tag `v1.2`),
 and its views and hand-off manifest are in `views/`. What is still open is
 listed under "Status".
 
@@ -122,20 +121,16 @@ Closed at this commit:
   (7 of 7), `make top-mutant-proofs`, `make handoff`, `make top-scan`,
   `make top-slvt`, `make top-clock-match`, `make top-flat-timing` and `make
   top-chain-hops`. The layout, views, final netlists and figures are those
-  of run `torino_acq_18`. On its databases `signoff run
-  signoff/acq_tile.toml --release` gave SIGNOFF PASS (28 passed), and `make handoff
+  of run `torino_acq_18`. On its databases `signoff run --release` gave
+  SIGNOFF PASS at both levels (tile 28, top 31 passed; `lock` is not
+  applicable in a clone without the locked limits beside it, and `signoff
+  lock` passes in the checkout), and `make handoff
   HANDOFF_RUN=torino_acq_19 HANDOFF_TILE_RUN=acq_tile_23` wrote the
   release's hand-off, whose manifest is `views/MANIFEST`. CI passed on
   commit b105cfe on the same machine.
 
 Open:
 
-- The top's release bars on run `torino_acq_19`: `signoff run
-  signoff/torino_acq.toml --release` on the run's databases had passed
-  every check but `drc` and `faults`, which were still running, when this
-  commit was made (the same checks passed in the run's own sign-off). Its
-  `lock` check is not applicable in a clone without the locked limits
-  beside it; `signoff lock` passes in the checkout.
 - The `abort_sums` sites are placed where r1's chips show the 1.1 fault; a
   scan of other slots found cuts at which the 1.1 sequencer gives no wrong
   word, so a cut elsewhere in another search can miss it (bench README,
